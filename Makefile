@@ -234,7 +234,7 @@ CLUSTER_FLOORPLAN_KEY := $(call key,$(CLUSTER)/1_synth.v $(TILE_VIEWS)/buffet_ti
 CLUSTER_PDN_KEY := $(call key,$(SETUP) flow/cluster_pdn.tcl,$(CLUSTER_FLOORPLAN_KEY))
 CLUSTER_GRID_KEY := $(call key,$(SETUP) flow/grid_analysis.tcl flow/power_sources.tcl,$(CLUSTER_PDN_KEY))
 CLUSTER_SCAN_KEY := $(call key,$(SETUP) flow/scan_swap.tcl,$(CLUSTER_PDN_KEY))
-CLUSTER_GLOBAL_KEY := $(call key,$(SETUP) flow/global_place.tcl flow/scan_stitch.tcl,$(CLUSTER_SCAN_KEY) \
+CLUSTER_GLOBAL_KEY := $(call key,$(SETUP) flow/global_place.tcl flow/scan_stitch.tcl flow/cluster_spine.tcl,$(CLUSTER_SCAN_KEY) \
   $(CLUSTER_DENSITY_MARGIN) $(CLUSTER_SCAN_CHAINS))
 CLUSTER_PLACE_KEY := $(call key,$(SETUP) flow/place.tcl,$(CLUSTER_GLOBAL_KEY))
 
@@ -276,6 +276,7 @@ $(CLUSTER)/stamps/4_scan.$(CLUSTER_SCAN_KEY): $(CLUSTER)/stamps/3_pdn.$(CLUSTER_
 $(CLUSTER)/stamps/5_1_global.$(CLUSTER_GLOBAL_KEY): $(CLUSTER)/stamps/4_scan.$(CLUSTER_SCAN_KEY)
 	$(call clear,$(CLUSTER),5_1_global 5_place)
 	$(CLUSTER_ENV) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(CLUSTER)/logs/5_1_global.log
+	$(CLUSTER_ENV) $(OPENROAD) flow/cluster_spine.tcl 2>&1 | tee $(CLUSTER)/logs/5_1_spine.log
 	touch $@
 
 $(CLUSTER)/stamps/5_place.$(CLUSTER_PLACE_KEY): $(CLUSTER)/stamps/5_1_global.$(CLUSTER_GLOBAL_KEY)
@@ -298,8 +299,10 @@ cluster-global-stage: $(CLUSTER)/stamps/5_1_global.$(CLUSTER_GLOBAL_KEY)
 cluster-place-stage: $(CLUSTER)/stamps/5_place.$(CLUSTER_PLACE_KEY)
 
 # Clock tree, routing and hand-off settings of the top
-CLUSTER_SETUP_MARGIN ?= 10
-CLUSTER_HOLD_MARGIN ?= 10
+# The margins are wider than the tile's, since the routed top missed by 70 ps of setup and 12 ps of hold at the
+# global route's repair margins of 10 ps (run cluster-11, routed without the repair stage)
+CLUSTER_SETUP_MARGIN ?= 30
+CLUSTER_HOLD_MARGIN ?= 25
 CLUSTER_BACKEND_ENV = $(CLUSTER_ENV) SETUP_MARGIN=$(CLUSTER_SETUP_MARGIN) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN)
 CLUSTER_CTS_KEY := $(call key,$(SETUP) flow/cluster_cts.tcl,$(CLUSTER_PLACE_KEY) $(CLUSTER_SETUP_MARGIN) \
   $(CLUSTER_HOLD_MARGIN))

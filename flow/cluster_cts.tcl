@@ -116,6 +116,78 @@ proc add_buffer { name x y } {
   return $inst
 }
 
+# Give the far registers and clock gates of each leaf net a buffer of their own
+# The tree builder drove the 26 ungated registers of clk from two buffers, whose leaf nets ran up to 118 um to the
+# register port at the west edge, and those pins saw clock slew up to 157 ps at TT against 60 ps (run cluster-11).
+# Loads more than 45 um from their driver are grouped within 20 um of the farthest one, and each group hangs on a
+# buffer at its middle.
+proc split_far_loads {} {
+  global block dbu
+  set far_limit [expr {45 * $dbu}]
+  set group_limit [expr {20 * $dbu}]
+  set added 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [regexp {^(ICG|SDF|DFF)} [$master getName]] } {
+        lappend loads $iterm
+      }
+    }
+    if { $driver == "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if { $distance > $far_limit } {
+        lappend far [list $distance $iterm $x $y]
+      }
+    }
+    set far [lsort -integer -decreasing -index 0 $far]
+    while { [llength $far] } {
+      lassign [lindex $far 0] distance seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry distance iterm x y
+        if { abs($x - $seed_x) + abs($y - $seed_y) <= $group_limit } {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 2]}]
+        set sum_y [expr {$sum_y + [lindex $entry 3]}]
+      }
+      set count [llength $group]
+      set buffer [add_buffer clock_split_$added [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+      [$buffer findITerm A] connect $net
+      foreach entry $group {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+      puts [format "%s: %d loads %.0f um from the driver on a buffer of their own" [$net getName] $count \
+        [expr {[lindex $group 0 0] / double($dbu)}]]
+      incr added
+    }
+  }
+  return $added
+}
+
 proc pin_x { iterm } {
   global dbu
   set box [$iterm getBBox]
@@ -123,13 +195,21 @@ proc pin_x { iterm } {
 }
 
 # Drive a group of tile pins from a buffer at their middle, halving the group down to single pins
+# Each pin has a buffer of its own just above it, so that the drop from the trunk is a net between clock buffers,
+# which the global router keeps on the clock layers (M4 to M7). Ending at the pin, the drops were routed as signal
+# nets: seven went up the channels on M3 and tile 4's on M5, which brought its clock 35 ps early (run cluster-11).
 proc build_branch { pins level } {
-  global trunk_y
+  global trunk_y dbu
   set x [expr {([pin_x [lindex $pins 0]] + [pin_x [lindex $pins end]]) / 2.0}]
   set buffer [add_buffer tile_clock_${level}_[expr {round($x)}] $x $trunk_y]
   set net [[$buffer findITerm Y] getNet]
   if { [llength $pins] == 1 } {
-    [lindex $pins 0] connect $net
+    set pin [lindex $pins 0]
+    set box [$pin getBBox]
+    set pin_buffer [add_buffer tile_clock_pin_[expr {round($x)}] [pin_x $pin] \
+      [expr {[$box yMax] / double($dbu) + 3.0}]]
+    [$pin_buffer findITerm A] connect $net
+    $pin connect [[$pin_buffer findITerm Y] getNet]
   } else {
     set half [expr {[llength $pins] / 2}]
     foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
@@ -138,6 +218,9 @@ proc build_branch { pins level } {
   }
   return $buffer
 }
+
+puts "[split_far_loads] clock buffers added for far loads"
+estimate_parasitics -placement
 
 # Lay the tile trunk in the port strip under the tiles, from a root under the clock pin
 # A tree built by clock_tree_synthesis -clk_nets in the same session stopped with CTS-0065, so the trunk
@@ -369,7 +452,7 @@ set buffers 0
 set clock_buffers 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [regexp {^(clkbuf|delaybuf|tile_clock|clock_delay|sram_clock)} $name] } {
+  if { [regexp {^(clkbuf|delaybuf|tile_clock|clock_delay|sram_clock|clock_split)} $name] } {
     incr clock_buffers
   } elseif { [string match hold* $name] } {
     incr buffers
