@@ -100,8 +100,20 @@ if { [file exists $::env(IR_ACTIVITY)] } {
     }
   }
   puts "ir_drop $design: $annotated pins annotated from the simulation, $unannotated not"
-  if { $annotated == 0 || $annotated < $unannotated } {
-    fail "scope $scope annotates fewer than half the pins"
+
+  # The power bench traces only cell outputs and ports, and each load pin takes its driver's activity, so the
+  # annotated pins are judged against the cells' output pins
+  set outputs 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        incr outputs
+      }
+    }
+  }
+  puts "ir_drop $design: $outputs connected cell output pins"
+  if { $annotated == 0 || 2 * $annotated < $outputs } {
+    fail "scope $scope annotates fewer than half the cells' output pins"
   }
   set activity_kind simulation
   set activity "[file tail $activity_file] scope $scope"
@@ -125,7 +137,8 @@ set cell_power [expr {[lindex $groups 3] - [lindex $groups 19]}]
 set load $cell_power
 
 # Set each macro's full-load draw
-# The tool adds a set power to the Liberty power of the instance, so only the difference is set.
+# A set power replaces the instance's Liberty power in the solver (its total power equals the cells' power plus the
+# set figures), so the full figure is set, and each rail's solved total is checked against the load below.
 set sram_power 3.0e-3
 set srams 0
 set tiles 0
@@ -160,8 +173,7 @@ if { $design == "buffet_cluster" } {
     } else {
       continue
     }
-    set liberty [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$target - $liberty}] -corner slow
+    set_pdnsim_inst_power -inst [$inst getName] -power $target -corner slow
     set load [expr {$load + $target}]
   }
   if { $srams == 0 || $tiles == 0 } {
@@ -220,8 +232,15 @@ foreach net {VDD VSS} {
     fail "analyze_power_grid on $net: $message"
   }
   if { ![regexp {Supply voltage\s*:\s*(\S+) V} $solver_report -> net_voltage]
-       || ![regexp {Worstcase IR drop:\s*(\S+) V} $solver_report -> grid_drop] } {
-    fail "no supply or worst drop in the solver report of $net"
+       || ![regexp {Worstcase IR drop:\s*(\S+) V} $solver_report -> grid_drop]
+       || ![regexp {Total power\s*:\s*(\S+) W} $solver_report -> solved_power] } {
+    fail "no supply, worst drop or total power in the solver report of $net"
+  }
+
+  # The solver must carry the load that the drop is judged at
+  if { abs($solved_power - $load) > 0.01 * $load } {
+    fail [format "the solver's total power on %s is %.2f mW, not the load of %.2f mW" $net \
+      [expr {$solved_power * 1e3}] [expr {$load * 1e3}]]
   }
   if { $net == "VDD" } {
     set supply $net_voltage

@@ -280,16 +280,19 @@ if { [catch {
 
     # Tell the drop analysis where the full-load activity is
     if { $run == $full_run } {
+      # The drop analysis reads the file and scope lines and skips the comments
       set note [open $power_dir/ACTIVITY.txt w]
-      puts $note "The full-load activity is $activity, from the netlist run of bench run $run."
-      puts $note "Read it with read_vcd -scope $scope. It covers $from to $to ns, the bench's measuring window."
-      puts $note "Link buffet_cluster from $::env(TOP_NETLIST) with buffet_tile from $::env(TILE_NETLIST)."
-      puts $note "Read $::env(TOP_SPEF), then $::env(TILE_SPEF) with -path u_tile_0 to u_tile_7."
-      puts $note "Read the SRAM view as $sram_lib, which lacks the read arc, so that the SRAM outputs"
-      puts $note "and the logic they feed take their simulated activity."
-      puts $note "Only cell outputs and the top's ports are traced, and OpenSTA gives each load pin its driver's activity."
-      puts $note "Count each SRAM at $sram_enabled_mw mW times its enabled share plus $sram_disabled_mw mW times the rest,"
-      puts $note "in place of the view's own figure. The shares are listed in $power_dir/$run/power.rpt."
+      puts $note "# The full-load activity, from the netlist run of bench run $run."
+      puts $note "file: $activity"
+      puts $note "scope: $scope"
+      puts $note "# It covers $from to $to ns, the bench's measuring window."
+      puts $note "# Link buffet_cluster from $::env(TOP_NETLIST) with buffet_tile from $::env(TILE_NETLIST)."
+      puts $note "# Read $::env(TOP_SPEF), then $::env(TILE_SPEF) with -path u_tile_0 to u_tile_7."
+      puts $note "# Read the SRAM view as $sram_lib, which lacks the read arc, so that the SRAM outputs"
+      puts $note "# and the logic they feed take their simulated activity."
+      puts $note "# Only cell outputs and the top's ports are traced, and OpenSTA gives each load pin its driver's activity."
+      puts $note "# Count each SRAM at $sram_enabled_mw mW times its enabled share plus $sram_disabled_mw mW times the rest,"
+      puts $note "# in place of the view's own figure. The shares are listed in $power_dir/$run/power.rpt."
       close $note
       puts "power: wrote $power_dir/ACTIVITY.txt"
     }
