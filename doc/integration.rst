@@ -105,8 +105,9 @@ no layout. The eight banks therefore have no layout in ``final.gds``, and you mu
 chip. Because the SRAM view is typical only, the constraints derate it by 10% instead of 5%, and timing through the
 SRAMs at SS and FF is an estimate. The LEF abstracts carry no antenna figures, because the kit has no antenna rules.
 
-The hand-off also includes power reports for idle, two-tile streaming and full load, and drop maps at 1.25 times full
-load. None of them is produced yet.
+The hand-off also includes power reports for idle, two-tile streaming and full load (``make power``), and drop maps at
+1.25 times full load (``make ir``). Their figures for runs cluster-11 and tile-13 are in the record Power and static drop
+of the routed block.
 
 Pins
 ----
@@ -311,8 +312,9 @@ drop budget below is measured from the bumps down. The drop in the package, the 
 chip's. If your bump array lands at other positions over the cluster, the drop has to be analysed again with them. The
 pitch and the two starting points are set in the flow's bump feed stage.
 
-The block's power at full load is not measured yet. The power reports count each SRAM at 3.0 mW in a cycle in which it
-is enabled and 0.2 mW otherwise (Buffet cluster specification, section SRAM power and power groups). A chip power
+The block draws 112.0 mW at full load at SS (99.199 mW of standard cells and 12.800 mW of SRAMs), 51.1 mW with two
+tiles streaming and 12.7 mW idle with its clocks running (runs cluster-11 and tile-13, record Power and static drop of
+the routed block). The power reports count each SRAM at 3.0 mW in a cycle in which it is enabled and 0.2 mW otherwise (Buffet cluster specification, section SRAM power and power groups). A chip power
 analysis that reads the kit's SRAM view instead charges each bank its clock energy on every edge, near its full-rate
 figure, whatever the bank does.
 
@@ -341,8 +343,9 @@ tile cell sees the top's drop and the tile's added together, and the limit is th
 
 The percentages are of the supply, for each rail. The Buffet cluster specification, section IR drop split, derives them.
 The tile's first sign-off run measured its share (record Tile routing and hand-off, section Sign-off). The top's grid
-has been analysed only before placement, and that figure is an estimate (record Early grid analysis of the top). The
-drop at 1.25 times full load is not measured yet.
+was analysed before placement (record Early grid analysis of the top) and again routed, at 1.25 times full load: the
+top drops 1.592% on VDD and 1.641% on VSS, the tile 0.324% and 0.336%, and the two together at most 1.977% (runs
+cluster-11 and tile-13, record Power and static drop of the routed block).
 
 Port budgets
 ------------
@@ -419,11 +422,11 @@ the sign-off's list of open items gives each miss with its figure. The items bel
      - 639.8 ps at SS and 415.8 ps at FF, the mean of the top's registers on extracted wires (run cluster-11, the
        flow's final report)
    * - Power at idle, two-tile streaming and full load
-     - measured by the sign-off on its own workload only (power check passed, run cluster-11); the project's three
-       loads were not finished on the routed top
+     - routed at SS: 12.7, 51.1 and 112.0 mW; the standard cells' idle and two-tile power are 11.1% and 38.7% of full
+       load (runs cluster-11 and tile-13)
    * - Static drop of the routed top, and at 1.25 times full load
-     - the sign-off's drop check passed (run cluster-11); the project's check at 1.25 times full load was not run on
-       the routed top
+     - routed, at 1.25 times full load: at most 1.977% (VSS), tile and top together, against 3% (runs cluster-11 and
+       tile-13)
    * - Flat timing across the two levels
      - run on cluster-11: setup -0.190 ns at SS in func and mbist, hold -0.003 ns at FF in func from the south
        inputs into tile 5 (``s5_up_valid``), shift met

@@ -23,8 +23,9 @@ Its sign-off (`signoff run signoff/buffet_cluster.toml --record`) gave SIGNOFF O
 passed, structure, equiv, rtl, hold, drc and lvs among them, and setup at SS (-0.190 ns), slew at SS
 (100 pins over 320 ps) and clock slew at TT (156.6 ps against 60 ps) are open. Of the project's own
 checks on the routed top, the scan flush and the design targets pass, flat timing fails on the same
-setup miss and by 3 ps of hold at a south input, and power and the drop at 1.25 times full load were not
-finished on the routed top.
+setup miss and by 3 ps of hold at a south input, and power (idle at 11.1% and two-tile streaming at 38.7% of
+full load) and the static drop at 1.25 times full load (1.977% on VSS, both levels together) pass
+(runs/cluster_power.rst).
 Every open item stands in `signoff/pending`.
 
 The RTL is frozen at commit 29dbadf, the last RTL change (the tile's `x_window` register, from the
@@ -51,8 +52,8 @@ sized for its synthesized cell area of 2,468.6 um2 at 57.9%.
 | tile utilization at RTL freeze | 58% | 57.9% synthesized, 71.9% routed | tile-12 | bfefbd1 |
 | SLVT share of cells | at most 32% | tile 3.6%, top 7.3%, block 4.3% (routed) | own check, design targets, tile-13 and cluster-11 | bbd1284 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 99.4% (routed) | own check, design targets, tile-13 and cluster-11 | bbd1284 |
-| idle and two-tile power against full load | at most 15% and 45% | 10.6% and 36.7% (estimate, top placed only) | own check, power | 0140cf9 |
-| static drop at 1.25 times full load | at most 3% | not measured on the routed top (own check not finished; the sign-off's drop check passed on its workload) | cluster-11 | bbd1284 |
+| idle and two-tile power against full load | at most 15% and 45% | 11.1% and 38.7% (routed, SS) | own check, power, cluster-11 and tile-13 | d343261 |
+| static drop at 1.25 times full load | at most 3% | VDD 1.916%, VSS 1.977% (tile and top together, routed) | own check, ir, cluster-11 and tile-13 | d343261 |
 
 The read bound of 4 cycles holds for a read of a filled entry when no earlier request of its port is
 held and no older update of the same entry still waits in an update slot. The model-check found the
