@@ -317,8 +317,9 @@ CLUSTER_GRT_KEY := $(call key,$(SETUP) flow/cluster_global_route.tcl,$(CLUSTER_C
 CLUSTER_ROUTE_KEY := $(call key,$(SETUP) flow/cluster_route.tcl,$(CLUSTER_GRT_KEY))
 CLUSTER_ECO_KEY := $(call key,$(SETUP) flow/extract.tcl flow/cluster_eco.tcl,$(CLUSTER_ROUTE_KEY))
 
-# The final stage takes the repaired top, or with CLUSTER_ECO=0 the routed top as it stands
-CLUSTER_ECO ?= 1
+# The final stage takes the routed top as it stands, or with CLUSTER_ECO=1 the repaired top. The repair stage is off
+# by default, since on run cluster-11 it met hold and worsened setup from -0.070 to -0.190 ns at sign-off.
+CLUSTER_ECO ?= 0
 CLUSTER_FINAL_SOURCE := $(if $(filter 1,$(CLUSTER_ECO)),7_3_eco,7_2_route)
 CLUSTER_FINAL_AFTER := $(if $(filter 1,$(CLUSTER_ECO)),7_3_eco.$(CLUSTER_ECO_KEY),7_2_route.$(CLUSTER_ROUTE_KEY))
 CLUSTER_FINAL_KEY := $(call key,$(SETUP) flow/cluster_final.tcl $(TILE)/final.gds,$(CLUSTER_FINAL_AFTER))
