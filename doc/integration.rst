@@ -176,8 +176,8 @@ The port budgets below count from the mean clock arrival at the cluster's regist
 tree must therefore reach the cluster's ``clk`` and ``reg_clk`` pins early by the cluster's insertion delay, so that the
 network, compute-array and register-master registers are clocked together with the cluster's. The same rule joins the
 tiles to the top inside the block. Each Liberty view gives the insertion delay of its corner as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pins. The top's clock tree is not built yet, so
-the cluster's insertion delay is not measured. The tile's, which the top's tree absorbs, is given in the record Tile
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pins. The cluster's insertion delay of run
+cluster-12 is given in section Status, below. The tile's, which the top's tree absorbs, is given in the record Tile
 clock tree, section Insertion delay.
 
 The register port is timed at 5.0 ns, and its reset handling also rests on that period. After a core reset the core side
@@ -416,10 +416,11 @@ the sign-off's list of open items gives each miss with its figure. The items bel
    * - Item
      - State
    * - Top clock tree, routing, GDS and views
-     - routed to GDS in run cluster-11 with the repair stage (sign-off: setup -0.190 ns at SS, hold met at both
-       corners, slew over its limit on 100 pins at SS); views written
+     - routed to GDS in run cluster-12, final stage taken from the route (sign-off: setup -0.044 ns at SS, hold met
+       at both corners, slew over its limit on 243 pins at SS, clock slew and the north port registers' clock skew
+       over their limits); views written
    * - Cluster insertion delay
-     - 639.8 ps at SS and 415.8 ps at FF, the mean of the top's registers on extracted wires (run cluster-11, the
+     - 622.9 ps at SS and 404.4 ps at FF, the mean of the top's registers on extracted wires (run cluster-12, the
        flow's final report)
    * - Power at idle, two-tile streaming and full load
      - routed at SS: 12.7, 51.1 and 112.0 mW; the standard cells' idle and two-tile power are 11.1% and 38.7% of full
@@ -428,8 +429,9 @@ the sign-off's list of open items gives each miss with its figure. The items bel
      - routed, at 1.25 times full load: at most 1.977% (VSS), tile and top together, against 3% (runs cluster-11 and
        tile-13)
    * - Flat timing across the two levels
-     - run on cluster-11: setup -0.190 ns at SS in func and mbist, hold -0.003 ns at FF in func from the south
-       inputs into tile 5 (``s5_up_valid``), shift met
+     - run on cluster-12: setup -0.044 ns at SS in func and mbist, -41 ps across the boundary from the south input
+       ``s1_rd1_valid`` into tile 1, hold -0.005 ns at FF in func and mbist from tile 0's ``x_error_offset`` into the
+       register file, shift met
    * - Sign-off of the tile and the top
      - not passed, see the README, section Status
    * - Read request to data

@@ -10,22 +10,24 @@ and `buffet_cluster` (the top, with the SRAMs, distributor, crossbar, register p
 
 ![Routed top level](runs/buffet_cluster_final.png)
 
-The routed top (run cluster-11): eight tiles along the south edge, the four SRAM pairs above them with
+The routed top (run cluster-12): eight tiles along the south edge, the four SRAM pairs above them with
 the low bank of each pair mirrored, and the top's logic, under fill, in the 72 um strip.
 
 ## Status
 
 The block is not signed off. The tile is: run tile-12 gave SIGNOFF PASS on `signoff/buffet_tile.toml`
 (runs/tile_signoff.rst), and its rebuild on a new machine (run tile-13) passed again with the same recorded
-figures. The top (die 434.59 x 177.12 um, 72 um port strip) reached GDS in run cluster-10 and again in run
-cluster-11, whose repair stage after detailed routing met hold and worsened setup (runs/cluster_repair.rst).
-Its sign-off (`signoff run signoff/buffet_cluster.toml --record`) gave SIGNOFF OPEN: 26 checks
-passed, structure, equiv, rtl, hold, drc and lvs among them, and setup at SS (-0.190 ns), slew at SS
-(100 pins over 320 ps) and clock slew at TT (156.6 ps against 60 ps) are open. Of the project's own
-checks on the routed top, the scan flush and the design targets pass, flat timing fails on the same
-setup miss and by 3 ps of hold at a south input, and power (idle at 11.1% and two-tile streaming at 38.7% of
-full load) and the static drop at 1.25 times full load (1.977% on VSS, both levels together) pass
-(runs/cluster_power.rst).
+figures. The top (die 434.59 x 177.12 um, 72 um port strip) reached GDS in runs cluster-10, cluster-11 and
+cluster-12. Run cluster-12 moved the crossbar data registers beside their crossbar gates, gave each tile clock
+pin a buffer of its own and took the final stage straight from the route (runs/cluster_spine.rst). Its
+sign-off (`signoff run signoff/buffet_cluster.toml --record`) gave SIGNOFF OPEN: 26 checks passed,
+structure, equiv, rtl, hold, drc, lvs, power and ir among them, and setup at SS (-0.044 ns, against -0.190 ns
+in cluster-11), slew (243 pins over 320 ps at SS), clock slew at TT (134.7 ps against 60 ps) and the north
+port registers' clock skew (50.9 ps against 44.4 ps at SS) are open. Of the project's own checks, the design
+targets and the scan flush pass on cluster-12, and flat timing fails on the same setup miss and by 5 ps of hold at
+FF from tile 0 into the register file. Power (idle at 11.1% and two-tile streaming at
+38.7% of full load) and the static drop at 1.25 times full load (1.977% on VSS, both levels together) pass
+on cluster-11 (runs/cluster_power.rst) and were not run on cluster-12.
 Every open item stands in `signoff/pending`.
 
 The RTL is frozen at commit 29dbadf, the last RTL change (the tile's `x_window` register, from the
@@ -39,9 +41,9 @@ sized for its synthesized cell area of 2,468.6 um2 at 57.9%.
 | setup slack at SS, tile, routed | at least 0 | +0.027 ns | tile-12 | bfefbd1 |
 | hold slack at FF, tile, routed | at least 0 | +0.009 ns | tile-12 | bfefbd1 |
 | static drop per rail, tile, full load | 0.4% (tile share) | 0.265% | tile-12 | bfefbd1 |
-| setup slack at SS, top | at least 0 at sign-off | -0.190 ns (sign-off) | cluster-11 | bbd1284 |
-| hold slack at FF, top | at least 0 at sign-off | +0.005 ns (sign-off) | cluster-11 | bbd1284 |
-| placed cells, eight tiles and the top | about 191,000 | tile 22,797 routed (signoff placed_cells); top 43,325 instances routed, taps and fill aside | tile-12, cluster-11 | bbd1284 |
+| setup slack at SS, top | at least 0 at sign-off | -0.044 ns (sign-off) | cluster-12 | f1398ed |
+| hold slack at FF, top | at least 0 at sign-off | +0.002 ns (sign-off) | cluster-12 | f1398ed |
+| placed cells, eight tiles and the top | about 191,000 | tile 22,797 routed (signoff placed_cells); top 48,934 instances routed, taps and fill aside, 10,189 of them hold buffers | tile-12, cluster-12 | f1398ed |
 | `ENTRIES` | 24 to 40 | 32 | runs/entries_sizing.rst | 64bca8f |
 | fill at the north port to readable | at most 8 cycles | 6 | bench, all runs | 4a887d8 |
 | read request to data | at most 4 cycles | 4 (see below) | bench, all runs | 4a887d8 |
@@ -50,8 +52,8 @@ sized for its synthesized cell area of 2,468.6 um2 at 57.9%.
 | lines and branches covered | 90% | 100% and 100% at both levels | coverage | 29dbadf |
 | mutants caught, all and control | 85% and 70% | top 100% and 95%, tile 100% and 95% | bench, `signoff run --only lock,design,bench,mutants` at each level | 22a74a0 |
 | tile utilization at RTL freeze | 58% | 57.9% synthesized, 71.9% routed | tile-12 | bfefbd1 |
-| SLVT share of cells | at most 32% | tile 3.6%, top 7.3%, block 4.3% (routed) | own check, design targets, tile-13 and cluster-11 | bbd1284 |
-| flops behind clock gates | at least 95% | tile 99.6%, top 99.4% (routed) | own check, design targets, tile-13 and cluster-11 | bbd1284 |
+| SLVT share of cells | at most 32% | tile 3.6%, top 6.7%, block 4.2% (routed) | own check, design targets, tile-13 and cluster-12 | f1398ed |
+| flops behind clock gates | at least 95% | tile 99.6%, top 99.4% (routed) | own check, design targets, tile-13 and cluster-12 | f1398ed |
 | idle and two-tile power against full load | at most 15% and 45% | 11.1% and 38.7% (routed, SS) | own check, power, cluster-11 and tile-13 | d343261 |
 | static drop at 1.25 times full load | at most 3% | VDD 1.916%, VSS 1.977% (tile and top together, routed) | own check, ir, cluster-11 and tile-13 | d343261 |
 
@@ -93,7 +95,7 @@ scan targets, and runs `signoff run --early` on the placed tile and on the top's
 | --- | --- |
 | `make tile-place`, `make cluster-place` | each level through placement, a database a stage in `build/` |
 | `make tile-views`, `make cluster-views` | each level routed, its GDS (`final.gds`) and its hand-off views |
-| `make cluster-eco` | the top's repair of slew, setup and hold on its extracted routed wires, with the touched nets routed again; `CLUSTER_ECO=0` takes the final stage straight from the route |
+| `make cluster-eco` | the top's repair of slew, setup and hold on its extracted routed wires, with the touched nets routed again; the final stage takes the route as it stands unless `CLUSTER_ECO=1` is given, since the repair worsened setup on run cluster-11 |
 | `make tile-abstract` | the placed tile's LEF and Liberty, for early top trials (`TILE_VIEW_SOURCE=placed`) |
 | `make -k signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks |
 | `make power`, `make ir`, `make scan-flush`, `make four-state`, `make flat-timing`, `make design-targets` | the project's own checks, one at a time |
