@@ -316,8 +316,8 @@ $(CLUSTER)/stamps/6_cts.$(CLUSTER_CTS_KEY): $(CLUSTER)/stamps/5_place.$(CLUSTER_
 
 CLUSTER_GRT_KEY := $(call key,$(SETUP) flow/cluster_global_route.tcl,$(CLUSTER_CTS_KEY))
 CLUSTER_ROUTE_KEY := $(call key,$(SETUP) flow/cluster_route.tcl,$(CLUSTER_GRT_KEY))
-CLUSTER_ECO_KEY := $(call key,$(SETUP) flow/extract.tcl flow/cluster_eco.tcl,$(CLUSTER_ROUTE_KEY))
-CLUSTER_TRIM_KEY := $(call key,$(SETUP) flow/cluster_trim.tcl,$(CLUSTER_ECO_KEY))
+CLUSTER_ECO_KEY := $(call key,$(SETUP) flow/extract.tcl flow/cluster_eco.tcl flow/eco_procs.tcl,$(CLUSTER_ROUTE_KEY))
+CLUSTER_TRIM_KEY := $(call key,$(SETUP) flow/cluster_trim.tcl flow/eco_procs.tcl,$(CLUSTER_ECO_KEY))
 
 # The final stage takes the repaired and trimmed top, or with CLUSTER_ECO=0 the routed top as it stands
 CLUSTER_ECO ?= 1
@@ -337,7 +337,8 @@ $(CLUSTER)/stamps/7_2_route.$(CLUSTER_ROUTE_KEY): $(CLUSTER)/stamps/7_1_grt.$(CL
 	$(CLUSTER_BACKEND_ENV) $(OPENROAD) flow/cluster_route.tcl 2>&1 | tee $(CLUSTER)/logs/7_2_route.log
 	touch $@
 
-# Repair the extracted routed top by threshold swaps, clock pin moves and hold buffers, and route it again
+# Repair the extracted routed top by threshold swaps, sizing, clock pin moves and hold buffers laid or taken out,
+# and route it again
 $(CLUSTER)/stamps/7_3_eco.$(CLUSTER_ECO_KEY): $(CLUSTER)/stamps/7_2_route.$(CLUSTER_ROUTE_KEY)
 	$(call clear,$(CLUSTER),7_3_eco 7_4_trim final views)
 	$(CLUSTER_BACKEND_ENV) EXTRACT_STAGE=7_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(CLUSTER)/logs/7_2_extract.log

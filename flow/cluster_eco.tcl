@@ -7,6 +7,11 @@
 # kept, stopped in its first iteration with DRT-1231 (no access point at a scan enable pin that no change touched)
 # after 26 minutes, about the time of a full first iteration (probe of run cluster-13). Since the new route moves
 # every wire, the swaps keep a wider setup margin: a full repair of cluster-11 moved setup from -0.070 to -0.190 ns.
+# The port delays refer to the register nearest the mean clock arrival, which the constraints choose when they are
+# read. Read before the extracted wires, they chose a register 31 ps earlier at SS than the sign-off did on them, and
+# the repair of run cluster-15 saw the port paths 31 ps better than the sign-off and left 44 endpoints 42 ps short.
+# The constraints are therefore read again once the wires are annotated. Paths that the swaps leave short are sized
+# up, and hold buffers on them that the hold at FF does not need are taken out.
 
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
@@ -23,6 +28,7 @@ remove_fillers
 foreach scene {slow fast} {
   read_spef -corner $scene $level/7_2_route.spef
 }
+read_constraints $::env(SDC_FILE)
 unset_case_analysis [get_ports t_scan_en]
 
 # Print the slack of each corner and the slew misses
@@ -45,21 +51,8 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clo
   -fields {slew cap input_pins fanout} -digits 3 > $reports/7_3_eco_before_hold.rpt
 report_state before
 
-# Record each net's pins with their places and outlines, to find the nets that the global router must route again
-# A threshold swap keeps the outline and the pins, so it leaves the signature as it is.
-proc net_signature { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$master getWidth] [$master getHeight] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list [$bterm getName]]
-  }
-  return [lsort $pins]
-}
+# Record each net's pins, to find the nets that the global router must route again
+source $::env(FLOW_DIR)/eco_procs.tcl
 set signatures [dict create]
 foreach net [$block getNets] {
   dict set signatures [$net getName] [net_signature $net]
@@ -211,7 +204,11 @@ puts "[reuse_idle_repeaters] idle clock repeaters reused"
 
 # Swap the cells of the paths within 20 ps of missing setup at SS to SLVT, the slowest first, until the swapped delay
 # covers the shortfall four times over, in passes until none is left
+# The capturing register counts as a stage too: the SLVT scan register's setup time at SS is about 10 ps shorter than
+# its RVT twin's (ASAP7 sequential library, SDFHx2 at slews up to 40 ps), and the north port's write_pair[2] still
+# captured n_fill_mask[1] in an RVT register, 6.9 ps short, when every cell before it was SLVT (run cluster-16).
 set setup_margin 20.0
+set capture_gain 10.0
 proc swap_setup_paths {} {
   global setup_margin
   set ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 100000 \
@@ -228,6 +225,10 @@ proc swap_setup_paths {} {
         lappend stages [list [expr {$arrival - $previous}] [$pin instance]]
       }
       set previous $arrival
+    }
+    set capture [capture_flop [get_property $end endpoint]]
+    if { $capture != "" } {
+      lappend stages [list $::capture_gain $capture]
     }
     set covered 0.0
     foreach stage [lsort -real -decreasing -index 0 $stages] {
@@ -265,13 +266,92 @@ foreach pin [get_pins -quiet [regexp -all -inline -line {^\S+/\S+(?=\s)} [exec c
 puts "$swapped slew drivers swapped to SLVT"
 report_state swapped
 
+# Size up the cells of the paths still short of the margin, with no buffer added or taken out
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
+report_state sized
+
+# Take out the hold buffers of the paths still short of the setup margin where the hold at FF keeps a margin without
+# them. The south read-valid inputs reached tiles 0 and 1 through two hold buffers each, laid by the earlier repairs,
+# and missed setup at SS by up to 11 ps; at FF they kept 58 to 66 ps of hold, where each buffer took about 8.5 ps at
+# FF and 18 ps at SS (probe of run cluster-16). A buffer goes only where the worst hold at FF through it, less its own
+# delay there, stays at 25 ps or more, judged again after each removal; the loads of its output net move onto its
+# input net. A buffer that drives a port stays.
+set hold_keep 25.0
+proc buffer_delay { path name } {
+  set input ""
+  set delay 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set pin_name [get_full_name $pin]
+    if { $pin_name == "$name/A" } {
+      set input [get_property $point arrival]
+    } elseif { $pin_name == "$name/Y" && $input != "" } {
+      set delay [expr {[get_property $point arrival] - $input}]
+    }
+  }
+  return $delay
+}
+proc remove_spare_hold_buffers {} {
+  global block setup_margin hold_keep
+  set candidates {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if { ![$pin is_top_level_port] && [get_property $pin direction] == "output" } {
+        set name [get_full_name [$pin instance]]
+        if { [string match hold* $name] && [lsearch -exact $candidates $name] < 0 } {
+          lappend candidates $name
+        }
+      }
+    }
+  }
+  set removed 0
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if { [llength [$output getBTerms]] > 0 } {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay min -scenes fast -through [get_pins $name/Y]] 0]
+    set hold [get_property $path slack]
+    set delay [buffer_delay $path $name]
+    if { $hold - $delay < $hold_keep } {
+      continue
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts [format "removed the hold buffer %s: hold %.1f ps at FF, its delay %.1f ps" $name $hold $delay]
+    incr removed
+  }
+  return $removed
+}
+puts "[remove_spare_hold_buffers] hold buffers removed"
+report_state unbuffered
+
 # Repair the remaining slew and hold misses at both corners with buffers, keeping the setup margin
 repair_design
 repair_timing -hold -hold_margin 8 -setup_margin 0
 
-# Legalize only the new cells: every other cell is locked where it stands
+# Legalize only the new and the resized cells: every other cell is locked where it stands
 foreach inst [$block getInsts] {
-  if { [dict exists $masters [$inst getName]] && ![$inst isFixed] } {
+  set name [$inst getName]
+  if { [dict exists $masters $name] && ![$inst isFixed]
+       && [[[ord::get_db] findMaster [dict get $masters $name]] getWidth] == [[$inst getMaster] getWidth] } {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -287,15 +367,19 @@ check_placement -verbose
 # Count the changed cells
 set swapped 0
 set added 0
+set kept 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $masters $name] } {
     incr added
-  } elseif { [dict get $masters $name] != [[$inst getMaster] getName] } {
-    incr swapped
+  } else {
+    incr kept
+    if { [dict get $masters $name] != [[$inst getMaster] getName] } {
+      incr swapped
+    }
   }
 }
-puts "ECO: $swapped cells swapped, $added cells added"
+puts "ECO: $swapped cells swapped or resized, $added cells added, [expr {[dict size $masters] - $kept}] cells removed"
 
 # Route the nets whose pins changed or moved again globally, then every net in detail on the kept guides
 set touched 0
@@ -339,6 +423,8 @@ write_spef $level/7_3_eco.spef
 foreach scene {slow fast} {
   read_spef -corner $scene $level/7_3_eco.spef
 }
+read_constraints $::env(SDC_FILE)
+unset_case_analysis [get_ports t_scan_en]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 3 > $reports/7_3_eco_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \

@@ -35,17 +35,8 @@ if { $hold_start < $hold_floor } {
 puts [format "before: setup %.1f ps at SS, hold %.1f ps at FF, hold floor %.1f ps" \
   [sta::worst_slack -max -scene slow] $hold_start $hold_floor]
 
-# Record each net's pins with their places and outlines, to prove that no swap changes the layout's connectivity
-proc net_signature { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$master getWidth] [$master getHeight] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
+# Record each net's pins, to prove that no swap changes the layout's connectivity
+source $::env(FLOW_DIR)/eco_procs.tcl
 set signatures [dict create]
 foreach net [$block getNets] {
   dict set signatures [$net getName] [net_signature $net]
@@ -74,6 +65,8 @@ proc try_swap { cell } {
 }
 
 # Walk each path short of the target, its slowest RVT stages first, until it meets the target
+# The capturing register counts as a stage worth 10 ps, about what its SLVT twin saves in setup time at SS.
+set capture_gain 10.0
 # The endpoints are kept by name, since a swap frees the timing paths found before it.
 proc setup_slack { endpoint } {
   return [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $endpoint] 0] slack]
@@ -96,6 +89,10 @@ foreach name $endpoints {
       lappend stages [list [expr {$arrival - $previous}] [$pin instance]]
     }
     set previous $arrival
+  }
+  set capture [capture_flop $endpoint]
+  if { $capture != "" } {
+    lappend stages [list $capture_gain $capture]
   }
   foreach stage [lsort -real -decreasing -index 0 $stages] {
     if { [setup_slack $endpoint] >= $setup_target } {

@@ -1,0 +1,30 @@
+# Procedures shared by the top's ECO and threshold trim stages
+
+# Each net's pins with their places and outlines, to find the nets whose pins a change touched
+# A threshold swap keeps the outline and the pins, so it leaves the signature as it is.
+proc net_signature { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$master getWidth] [$master getHeight] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+# The register that captures at a timing endpoint, where it has an SLVT twin to swap to, or an empty string
+proc capture_flop { endpoint } {
+  if { [$endpoint is_top_level_port] } {
+    return ""
+  }
+  set cell [$endpoint instance]
+  set name [[[sta::sta_to_db_inst $cell] getMaster] getName]
+  if { ![regexp {^(SDF|DFF)\w*_ASAP7_75t_R$} $name] } {
+    return ""
+  }
+  return $cell
+}
