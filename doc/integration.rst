@@ -178,7 +178,7 @@ tree must therefore reach the cluster's ``clk`` and ``reg_clk`` pins early by th
 network, compute-array and register-master registers are clocked together with the cluster's. The same rule joins the
 tiles to the top inside the block. Each Liberty view gives the insertion delay of its corner as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pins. The cluster's insertion delay of run
-cluster-16 is given in section Status, below. The tile's, which the top's tree absorbs, is given in the record Tile
+cluster-18 is given in section Status, below. The tile's, which the top's tree absorbs, is given in the record Tile
 clock tree, section Insertion delay.
 
 The register port is timed at 5.0 ns, and its reset handling also rests on that period. After a core reset the core side
@@ -418,11 +418,11 @@ the sign-off's list of open items gives each miss with its figure. The items bel
    * - Item
      - State
    * - Top clock tree, routing, GDS and views
-     - routed to GDS in run cluster-16: cluster-13's route through the ECO and trim stages (sign-off: setup
-       -0.011 ns at SS on 7 endpoints; hold, clocks and slew met); views written. The layout scripts of the flow
-       have not changed since that run
+     - routed to GDS in run cluster-18: cluster-13's route through the ECO and trim stages; views written. Sign-off
+       timing: setup +0.0095 ns at SS and hold +0.0073 ns at FF (its slack check passed); the full sign-off of
+       cluster-18 has not finished. The layout scripts of the flow have not changed since that run
    * - Cluster insertion delay
-     - 639.5 ps at SS and 419.0 ps at FF, the mean of the top's registers on extracted wires (run cluster-16, the
+     - 640.7 ps at SS and 419.9 ps at FF, the mean of the top's registers on extracted wires (run cluster-18, the
        flow's final report)
    * - Power at idle, two-tile streaming and full load
      - routed at SS: 13.1, 51.9 and 113.2 mW; the standard cells' idle and two-tile power are 11.4% and 39.0% of full
@@ -431,8 +431,9 @@ the sign-off's list of open items gives each miss with its figure. The items bel
      - routed, at 1.25 times full load: at most 2.459% (VSS), tile and top together, against 3% (runs cluster-16 and
        tile-14)
    * - Flat timing across the two levels
-     - run on cluster-16: setup -0.039 ns at SS in func and mbist, across the boundary from the north port's
-       ``copy_rst_n`` register into tile 1's ``root_enable_q``; hold met at FF by 0.001 ns; shift met
+     - run on cluster-18: setup -0.036 ns at SS in func and mbist, across the boundary from the north port's
+       ``copy_rst_n`` register into tile 1's ``root_enable_q``; hold -0.001 ns at FF, from tile 5's credit count into the
+       top's credit return register; shift met at SS
    * - Sign-off of the tile and the top
      - not passed, see the README, section Status
    * - Read request to data

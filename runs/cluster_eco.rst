@@ -179,3 +179,72 @@ With the sign-off's port reference, the session timed cluster-13's extracted rou
 out-of-memory handler then killed the session in the detailed route's first iteration, at 30.6 GB, while the
 sign-off of cluster-16 ran beside it. The trial was not run again: its session left the same south input path
 short, which sizing does not close.
+
+Hold buffers out and capturing registers to SLVT (run cluster-18)
+-----------------------------------------------------------------
+
+Run cluster-18 takes cluster-13's routed database through the ECO stage as changed at commit 3f52879, then through
+the trim, final and view stages and sign-off. The stage now reads the constraints again once the extracted wires
+are annotated, so that its port reference is the sign-off's; sizes up the cells of the paths that the swaps leave
+short of 20 ps, as in cluster-17; counts the capturing register of a short path as a stage that may go to SLVT,
+worth 10 ps (the SLVT scan register's setup time at SS is about that much shorter); and then takes out the hold
+buffers of the paths still short of 20 ps where the worst hold at FF through the buffer, less the buffer's own
+delay, stays at 25 ps or more, judged again after each removal. A probe of cluster-16's final database (not in the
+flow) had shown the way: there, with the same rule, taking out the hold buffers of the short paths put
+``s0_rd0_valid`` at +24.8 ps of setup with 48.8 ps of hold at FF. The trim stage also counts the capturing register.
+The detailed route ran with 14 threads, alone on the machine, and peaked at 30.6 GB.
+
+The ECO session's own timing, at SS for setup and FF for hold, with the sign-off's port reference:
+
+==================================================  ==================  ============
+step                                                setup (TNS)         hold
+==================================================  ==================  ============
+cluster-13's route, extracted                       -64.2 ps (-2,126)   -5.3 ps
+after the clock changes and five swap passes        -10.8 ps (-20.3)    -5.3 ps
+after sizing 50 cells up                            -8.6 ps (-11.0)     -5.3 ps
+after taking out 24 hold buffers                    +7.7 ps (0)         -5.3 ps
+after 27 hold buffers, detailed route, extraction    +7.6 ps (0)         +7.3 ps
+==================================================  ==================  ============
+
+The swap passes moved 612 cells to SLVT and two slew drivers more; the log counts 598 kept cells with a new
+master at the end (swapped, sized or both), 27 cells added and 26 removed (the 24 hold buffers and two idle clock
+buffers), and 110 nets with changed pins. The first five hold buffers taken out were the two of ``s0_rd0_valid``
+(hold26942 and hold26943), the one of ``s0_rd1_valid`` (hold26983) and the two of ``s1_rd0_valid`` (hold26935 and
+hold26936); the 24 had 41.8 to 65.3 ps of hold at FF through them before each was taken out. Between the removal and the
+route the session timed the merged nets without wires (the resizer warned that it had no estimated parasitics for
+them), so the +7.7 ps was optimistic for them; after the route and a new extraction the worst path was the north
+port input ``n_fill_data[41]`` into its beat register at +7.6 ps. The detailed route reached 0 violations in its
+21st iteration. The trim found one endpoint short of 8 ps, swapped one cell and left setup at +21.1 ps on it and no
+endpoint short of 8 ps. The final stage timed setup at +0.010 ns at SS and hold at +0.007 ns at FF.
+
+The top's final netlist has 10,482 cells named as hold buffers (10,506 in cluster-16), 3,574 SLVT cells (3,529)
+and 352 SLVT registers (332).
+
+Sign-off and own checks of cluster-18
+-------------------------------------
+
+A first ``signoff run signoff/buffet_cluster.toml -j 9 --record`` on cluster-18 had passed 18 checks when its
+``slack`` check failed for one reason only: nothing failed under the pending row for the top's slack any more, and
+the check asked for the row's removal. Its timing reports put setup at +0.0095 ns at SS and hold at +0.0073 ns at
+FF, in func and mbist (shift: setup +5.44 ns at SS, hold +0.0073 ns at FF). That run was stopped, the row removed,
+and a second run started with ``-j 11 --record``. When this record was written the second run had passed 21
+checks, ``slack`` among them, with ``electrical``, ``power``, ``lvs``, ``macros``, ``mutants`` and ``ir``; ``routing``,
+``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``drc``, ``levels`` and ``goals`` had not reported (on
+cluster-16 they took the longest, up to 6,534 s at ``-j 6``). No run has yet finished on cluster-18, so no verdict
+is recorded for it, and the recorded sign-off figures (``runs/signoff.csv``) are still cluster-16's.
+
+The project's own checks, run by make on cluster-18's outputs:
+
+* ``make design-targets``: PASS; SLVT share 3.6% in the tile, 7.3% in the top and 4.3% in the block; flops behind
+  clock gates 99.6% and 99.4%.
+* ``make scan-flush``: PASS at both levels (chains of 30,654 and 74 flops in the top).
+* ``make four-state``: PASS.
+* ``make flat-timing``: FAIL; setup -0.036 ns at SS in func and mbist, from ``u_north_port.copy_rst_n`` into
+  ``u_tile_1/root_enable_q`` (-36.3 ps; tiles 7 and 6 follow at -19.9 and -11.0 ps), as on cluster-16; hold at FF
+  -0.001 ns in func and mbist, from ``u_tile_5/u_token.credit_count[1]`` into
+  ``u_distributor.g_tile[5].u_credit.returned[1]`` (-0.6 ps; cluster-16: +0.001 ns); shift met at SS, its FF
+  session not finished when this record was written.
+* ``make power`` and ``make ir``: not finished on cluster-18. The first ``make power`` failed in the build of its
+  gate-level bench, because a ``make ir`` started beside it built the same bench in the same folder (the C++
+  compiler lost a dependency file); the ``make ir`` was stopped, and ``make power`` started again, followed by
+  ``make ir``. Neither had finished when this record was written. Their last figures are cluster-16's.

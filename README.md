@@ -10,46 +10,53 @@ and `buffet_cluster` (the top, with the SRAMs, distributor, crossbar, register p
 
 ![Routed top level](runs/buffet_cluster_final.png)
 
-The routed top (run cluster-16): eight tiles along the south edge, the four SRAM pairs above them with
+The routed top (run cluster-18): eight tiles along the south edge, the four SRAM pairs above them with
 the low bank of each pair mirrored, and the top's logic, under fill, in the 72 um strip.
 
 ## Status
 
-The block is not signed off. The tile is: run tile-12 gave SIGNOFF PASS on `signoff/buffet_tile.toml`
-(runs/tile_signoff.rst), and its rebuilds on new machines (runs tile-13 and tile-14) passed again with the same
-recorded figures. The top (die 434.59 x 177.12 um, 72 um port strip) reached GDS in runs cluster-10 to
-cluster-16. Run cluster-13 routed it with far clock loads on buffers beside their leaf buffers and slew and load
-repaired to two thirds and four fifths of their limits (runs/cluster_margins.rst). Runs cluster-15 and cluster-16
-took cluster-13's routed top through two scripted stages on its extracted wires (runs/cluster_eco.rst). The ECO
-stage moved the beat clock gate and 475 path cells to SLVT, moved five beat registers onto a far-load clock buffer,
-added 27 hold buffers and routed every net again. The trim stage read the constraints again on the extracted wires
-and swapped 69 more cells to SLVT, with no cell moved and no wire changed.
+The block is not yet signed off as a whole: the tile is, and the top's sign-off on run cluster-18 has not finished.
+A first `signoff run signoff/buffet_cluster.toml` on cluster-18 timed setup at +0.0095 ns at SS and hold at +0.0073
+ns at FF and failed its slack check only because the pending row for the top's slack no longer matched a miss. The
+row was removed and the run started again; when this commit was made, the second run had passed 21 checks, among
+them slack, electrical, power, lvs, ir and mutants, and routing, exceptions, clocks, constrained, sdc, drc, levels
+and goals had not reported. The recorded sign-off figures (`runs/signoff.csv`) are still those of cluster-16
+(SIGNOFF OPEN, 28 checks passed, setup -0.011 ns on 7 endpoints).
 
-The sign-off of cluster-16 (`signoff run signoff/buffet_cluster.toml --record`) gave SIGNOFF OPEN: 28 checks
-passed and one is open. The passes include clocks (port register skew 41.8 ps against 44.4 ps, clock slew 51.6 ps
-against 60 ps at TT) and electrical (worst slew 0.315 ns against 0.32 ns at SS), as well as structure, equiv, rtl,
-drc, lvs, power and ir. Slack is open: setup misses by 0.011 ns at SS on 7 endpoints, the south read-valid inputs
-into tiles 0 and 1 and the fill mask paths from `n_fill_mask[1]`, and hold is met at FF by 0.009 ns.
-Of the project's own checks on cluster-16, the design targets, the scan flush of both levels, the four-state
-simulation and power (idle at 11.4% and two-tile streaming at 39.0% of full load) pass, as does the static drop at
-1.25 times full load (2.459% on VSS, both levels together, against 3%). Flat timing fails at SS: setup -0.039 ns
-in func and mbist, from the north port's `copy_rst_n` register into tile 1's `root_enable_q`, a path that the
-sign-off, timing the tile by its Liberty view, finds met; hold at FF is met by 0.001 ns (cluster-13: -0.013 ns).
-Every open item stands in `signoff/pending`.
+The tile is signed off: run tile-12 gave SIGNOFF PASS on `signoff/buffet_tile.toml` (runs/tile_signoff.rst), and
+its rebuilds on new machines (runs tile-13 and tile-14) passed again with the same recorded figures. The top (die
+434.59 x 177.12 um, 72 um port strip) reached GDS in runs cluster-10 to cluster-18. Run cluster-13 routed it with
+far clock loads on buffers beside their leaf buffers and slew and load repaired to two thirds and four fifths of
+their limits (runs/cluster_margins.rst). Run cluster-18 took cluster-13's routed top through two scripted stages on
+its extracted wires (runs/cluster_eco.rst). The ECO stage reads the constraints again once the wires are annotated,
+moves the beat clock gate and the cells of short paths, their capturing registers among them, to SLVT, sizes up 50
+cells, moves five beat registers onto a far-load clock buffer, takes out 24 hold buffers that hold at FF did not
+need and adds 27 where it did, and routes every net again. The trim stage then swapped one more cell to SLVT, with
+no cell moved and no wire changed.
 
-The ECO and trim stages both read their constraints as the database loads, before its wires. The port delays refer to
-the register nearest the mean clock arrival, chosen as the constraints are read, and without wires the ECO took a
-register 31 ps earlier at SS than the sign-off did. The ECO therefore judged the port paths 31 ps better than the
-sign-off, which found -0.042 ns on cluster-15. The trim stage reads the constraints again after the wires, and its
-timing then matched the sign-off's. The stages before it still choose the register without wires.
+Of the project's own checks on cluster-18, the design targets, the scan flush of both levels and the four-state
+simulation pass. Flat timing fails at SS: setup -0.036 ns in func and mbist, from the north port's `copy_rst_n`
+register into tile 1's `root_enable_q`, a path that the sign-off, timing the tile by its Liberty view, finds met,
+and hold fails at FF by 0.6 ps, from tile 5's credit count into the top's credit return register.
+Power and the static drop have not finished on cluster-18 (the first power run broke when a drop run built the same
+gate-level bench beside it); on cluster-16 they passed, idle at 11.4% and two-tile streaming at 39.0% of full load,
+and 2.459% of drop on VSS at 1.25 times full load, both levels together, against 3%.
+Every open item of the sign-off stands in `signoff/pending`; the misses of the own checks are given here and in
+the run records.
+
+Runs cluster-15 and cluster-16 had taken the same route through the earlier ECO, which read its constraints as the
+database loaded, before its wires. The port delays refer to the register nearest the mean clock arrival, chosen as
+the constraints are read, and without wires the ECO took a register 31 ps earlier at SS than the sign-off did, so it
+judged the port paths 31 ps better than the sign-off; cluster-16's sign-off stayed open at -0.011 ns on 7 endpoints.
+The clock tree and global route stages still choose that register before their wires.
 
 On cluster-13 the global route's wire estimate read setup 45 ps better than extraction. A probe matched the two
 with each layer's resistance 1.3 times and capacitance 1.12 times the platform's, and a trial with that estimate
 (run cluster-14) was stopped at global route, because the scaled estimate moved the tile clock pins 57 to 65 ps
 later, against extraction (runs/cluster_estimate.rst); the flow keeps the platform's values.
 
-The layout that make builds at this commit is run cluster-16's. Its route is cluster-13's (flow scripts of commit
-2db66ef), its ECO and trim stages are those of commit f147095, and the ECO's detailed route ran with 14 threads.
+The layout that make builds at this commit is run cluster-18's. Its route is cluster-13's (flow scripts of commit
+2db66ef), its ECO and trim stages are those of commit 3f52879, and the ECO's detailed route ran with 14 threads.
 
 The RTL is frozen at commit 29dbadf, the last RTL change (the tile's `x_window` register, from the
 setup miss of run tile-11). From there on an RTL change needs a reason from a report, a review or a
@@ -59,12 +66,12 @@ sized for its synthesized cell area of 2,468.6 um2 at 57.9%.
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
 | tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile-12 | 23d9cd0 |
-| top sign-off | SIGNOFF PASS | OPEN, 28 checks passed, slack open | cluster-16 | f147095 |
+| top sign-off | SIGNOFF PASS | not finished: 21 checks passed, 8 not yet reported; the last finished run, cluster-16's, was OPEN with slack open | cluster-18 | 3f52879 |
 | setup slack at SS, tile, routed | at least 0 | +0.027 ns | tile-12 | bfefbd1 |
 | hold slack at FF, tile, routed | at least 0 | +0.009 ns | tile-12 | bfefbd1 |
 | static drop per rail, tile, full load | 0.4% (tile share) | 0.265% | tile-12 | bfefbd1 |
-| setup slack at SS, top | at least 0 at sign-off | -0.011 ns (sign-off) | cluster-16 | f147095 |
-| hold slack at FF, top | at least 0 at sign-off | +0.009 ns (sign-off) | cluster-16 | f147095 |
+| setup slack at SS, top | at least 0 at sign-off | +0.0095 ns (sign-off timing reports, first run) | cluster-18 | 3f52879 |
+| hold slack at FF, top | at least 0 at sign-off | +0.0073 ns (sign-off timing reports, first run) | cluster-18 | 3f52879 |
 | placed cells, eight tiles and the top | about 191,000 | tile 22,797 routed (signoff placed_cells); top 49,191 instances routed (signoff placed_cells), 10,506 of them named as hold buffers | tile-12, cluster-16 | f147095 |
 | `ENTRIES` | 24 to 40 | 32 | runs/entries_sizing.rst | 64bca8f |
 | fill at the north port to readable | at most 8 cycles | 6 | bench, all runs | 4a887d8 |
@@ -74,8 +81,8 @@ sized for its synthesized cell area of 2,468.6 um2 at 57.9%.
 | lines and branches covered | 90% | 100% and 100% at both levels | coverage | 29dbadf |
 | mutants caught, all and control | 85% and 70% | top 100% and 95%, tile 100% and 95% | bench, `signoff run --only lock,design,bench,mutants` at each level | 22a74a0 |
 | tile utilization at RTL freeze | 58% | 57.9% synthesized, 71.9% routed | tile-12 | bfefbd1 |
-| SLVT share of cells | at most 32% | tile 3.6%, top 7.2%, block 4.3% (routed) | own check, design targets, tile-14 and cluster-16 | f147095 |
-| flops behind clock gates | at least 95% | tile 99.6%, top 99.4% (routed) | own check, design targets, tile-14 and cluster-16 | f147095 |
+| SLVT share of cells | at most 32% | tile 3.6%, top 7.3%, block 4.3% (routed) | own check, design targets, tile-14 and cluster-18 | 3f52879 |
+| flops behind clock gates | at least 95% | tile 99.6%, top 99.4% (routed) | own check, design targets, tile-14 and cluster-18 | 3f52879 |
 | idle and two-tile power against full load | at most 15% and 45% | 11.4% and 39.0% (routed, SS) | own check, power, cluster-16 and tile-14 | f147095 |
 | static drop at 1.25 times full load | at most 3% | VDD 1.929%, VSS 2.459% (tile and top together, routed) | own check, ir, cluster-16 and tile-14 | f147095 |
 
@@ -117,7 +124,7 @@ scan targets, and runs `signoff run --early` on the placed tile and on the top's
 | --- | --- |
 | `make tile-place`, `make cluster-place` | each level through placement, a database a stage in `build/` |
 | `make tile-views`, `make cluster-views` | each level routed, its GDS (`final.gds`) and its hand-off views |
-| `make cluster-eco` | the top's ECO on its extracted routed wires: threshold swaps, clock pins moved onto far-load buffers, hold buffers, then the changed nets routed again globally and every net in detail on its guides |
+| `make cluster-eco` | the top's ECO on its extracted routed wires, with the constraints read again on them: threshold swaps, sizing, clock pins moved onto far-load buffers, hold buffers taken out where hold at FF keeps 25 ps and laid where it misses, then the changed nets routed again globally and every net in detail on its guides |
 | `make cluster-trim` | after the ECO, threshold swaps on the paths still short of setup, each kept only where hold at FF keeps its margin, with no cell moved and no wire changed; the final stage takes it unless `CLUSTER_ECO=0` is given, which takes the route as it stands |
 | `make tile-abstract` | the placed tile's LEF and Liberty, for early top trials (`TILE_VIEW_SOURCE=placed`) |
 | `make -k signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks |
