@@ -227,10 +227,10 @@ A first ``signoff run signoff/buffet_cluster.toml -j 9 --record`` on cluster-18 
 ``slack`` check failed for one reason only: nothing failed under the pending row for the top's slack any more, and
 the check asked for the row's removal. Its timing reports put setup at +0.0095 ns at SS and hold at +0.0073 ns at
 FF, in func and mbist (shift: setup +5.44 ns at SS, hold +0.0073 ns at FF). That run was stopped, the row removed,
-and a second run started with ``-j 11 --record``. When this record was written the second run had passed 21
-checks, ``slack`` among them, with ``electrical``, ``power``, ``lvs``, ``macros``, ``mutants`` and ``ir``; ``routing``,
-``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``drc``, ``levels`` and ``goals`` had not reported (on
-cluster-16 they took the longest, up to 6,534 s at ``-j 6``). No run has yet finished on cluster-18, so no verdict
+and a second run started with ``-j 11 --record``. When this record was written, 66 minutes into it, the second run
+had passed 26 checks, ``slack`` among them, with ``electrical``, ``clocks``, ``exceptions``, ``constrained``, ``sdc``,
+``drc``, ``lvs``, ``power``, ``ir``, ``macros`` and ``mutants``; ``routing``, ``levels`` and ``goals`` had not
+reported (``routing`` was routing its third window again). No run has yet finished on cluster-18, so no verdict
 is recorded for it, and the recorded sign-off figures (``runs/signoff.csv``) are still cluster-16's.
 
 The project's own checks, run by make on cluster-18's outputs:

@@ -18,9 +18,9 @@ the low bank of each pair mirrored, and the top's logic, under fill, in the 72 u
 The block is not yet signed off as a whole: the tile is, and the top's sign-off on run cluster-18 has not finished.
 A first `signoff run signoff/buffet_cluster.toml` on cluster-18 timed setup at +0.0095 ns at SS and hold at +0.0073
 ns at FF and failed its slack check only because the pending row for the top's slack no longer matched a miss. The
-row was removed and the run started again; when this commit was made, the second run had passed 21 checks, among
-them slack, electrical, power, lvs, ir and mutants, and routing, exceptions, clocks, constrained, sdc, drc, levels
-and goals had not reported. The recorded sign-off figures (`runs/signoff.csv`) are still those of cluster-16
+row was removed and the run started again; when this commit was made, the second run had passed 26 checks, among
+them slack, electrical, clocks, exceptions, drc, lvs, power, ir and mutants, and routing, levels and goals had not
+reported. The recorded sign-off figures (`runs/signoff.csv`) are still those of cluster-16
 (SIGNOFF OPEN, 28 checks passed, setup -0.011 ns on 7 endpoints).
 
 The tile is signed off: run tile-12 gave SIGNOFF PASS on `signoff/buffet_tile.toml` (runs/tile_signoff.rst), and
@@ -66,7 +66,7 @@ sized for its synthesized cell area of 2,468.6 um2 at 57.9%.
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
 | tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile-12 | 23d9cd0 |
-| top sign-off | SIGNOFF PASS | not finished: 21 checks passed, 8 not yet reported; the last finished run, cluster-16's, was OPEN with slack open | cluster-18 | 3f52879 |
+| top sign-off | SIGNOFF PASS | not finished: 26 checks passed, routing, levels and goals not yet reported; the last finished run, cluster-16's, was OPEN with slack open | cluster-18 | 3f52879 |
 | setup slack at SS, tile, routed | at least 0 | +0.027 ns | tile-12 | bfefbd1 |
 | hold slack at FF, tile, routed | at least 0 | +0.009 ns | tile-12 | bfefbd1 |
 | static drop per rail, tile, full load | 0.4% (tile share) | 0.265% | tile-12 | bfefbd1 |
