@@ -330,9 +330,11 @@ The port never stalls on a protocol error. It flags the error and goes on.
      - beat stored and sent with the first mask
      - ``ERROR[3]``
 
-A first beat that meets both of the token conditions sets both flags. Beats of a discarded token set no flag. A token whose
-every beat was discarded for want of a line retires without sending a word and returns its token credit. After any of
-these errors the producer's counts and the cluster's disagree, and a core reset restores them.
+A first beat that meets both of the token conditions sets both flags. The first beat of a discarded token sets only the
+token flags, whatever the L2 holds, and its later beats set no flag. A later beat that changes the mask and finds all 1024
+lines in use sets ``ERROR[0]`` and ``ERROR[3]``. A token whose every beat was discarded for want of a line retires without
+sending a word and returns its token credit. After any of these errors the producer's counts and the cluster's disagree,
+and a core reset restores them.
 
 A beat sent without credit is accepted normally while a line is free, because credits that the producer lacks may still be
 on their way back. It is discarded with ``ERROR[0]`` only when all 1024 lines are in use.
