@@ -143,7 +143,8 @@ Top-level ports
      - in
      - ``COUNT_BITS``
      - ``clk``
-     - entries freed from the head, 1 to E (0 is accepted and does nothing)
+     - entries freed from the head; 0 does nothing, and any count above the occupancy, above E included, frees the whole
+       occupancy
    * - ``w_req``
      - in
      - 1
@@ -342,10 +343,10 @@ on their way back. It is discarded with ``ERROR[0]`` only when all 1024 lines ar
 South ports
 -----------
 
-Every south port accepts a request at a rising ``clk`` edge at which valid and ready are both high. An offset counts from the
-head in force in the cycle of acceptance, which includes every shrink accepted in an earlier cycle and no shrink accepted in
-the same cycle. The entry at head + offset is filled once it lies between head and tail, as the Buffet cluster
-specification defines in section The tile.
+Every south port accepts a request at a rising ``clk`` edge at which valid and ready are both high. A request that is
+not accepted may be withdrawn or changed. An offset counts from the head in force in the cycle of acceptance, which
+includes every shrink accepted in an earlier cycle and no shrink accepted in the same cycle. The entry at head + offset
+is filled once it lies between head and tail, as the Buffet cluster specification defines in section The tile.
 
 A read on port K (0 or 1) returns one word on ``s_rdK_data`` with ``s_rdK_data_valid`` high for one cycle. Reads of one port
 return in the order they were accepted. A read of a filled entry returns in the fourth cycle after acceptance when no
@@ -361,9 +362,11 @@ Ready of a read or update port is registered. It falls in the cycle after a chec
 and it rises in the cycle after that request goes on, even if another request still waits behind it. A port therefore
 accepts at most one more request after a request that has to wait.
 
-A read or update whose offset is at or beyond the window is not held for its entry but keeps the order of its port. Such a
-read returns data 0 behind the earlier reads of its port, and such an update is dropped. ``ERROR[16+T]`` is set. A dropped
-update orders nothing, so a later read of the same entry does not wait for it.
+A read or update whose offset is at or beyond the window is not held for its entry but keeps the order of its port. The
+offset is judged against the window in force in the cycle in which the request moves into its check slot. Such a read
+returns data 0 behind the earlier reads of its port, and such an update is dropped. ``ERROR[16+T]`` is set. Such a request
+waits for no request of another port, and no request of another port waits for it. A dropped update orders nothing, so a
+later read of the same entry does not wait for it.
 
 A shrink frees the smaller of its count and the occupancy from the head, one cycle after acceptance. Shrink ready is high
 whenever the tile is out of reset, so one shrink is accepted per cycle. Freed entries go back to the distributor as

@@ -198,9 +198,8 @@ registered, passes the second mux level into the output register at the end of c
 An update that leaves slot 1 at the end of cycle k is written into the L1 at the end of cycle k+1.
 
 A request whose offset is at or beyond the window is an offset error. The tile registers ``x_window`` at its edge, so a new
-window applies to the checks from the cycle after it reaches the tile. The top changes a window only while nothing is
-outstanding in the tile, and a requester learns of the change through the register port many cycles later, so the extra
-cycle cannot be seen at the ports. It is not held by its own check, but it moves into
+window applies to the checks from the cycle after it reaches the tile. The offset is judged against the window in force in
+the cycle in which the request moves into its check slot. Such a request is not held by its own check, but it moves into
 slot 1 in order behind the earlier requests of its port. Such a read returns data 0 in its turn among the reads of its port,
 and such an update is dropped. ``x_error_offset`` pulses once in each cycle in which such a request moves into its slot, so
 a read and an update that move in together give one pulse.
