@@ -200,8 +200,8 @@ clock tree, section Insertion delay.
 
 The register port is timed at 5.0 ns, and its reset handling also rests on that period. After a core reset the core side
 ignores the request for 32 ``clk`` cycles, which covers the three ``reg_clk`` periods that the other side needs to
-withdraw a request that was already answered (Buffet cluster specification, section Register port). If you run
-``reg_clk`` much slower than 5.0 ns, check that window again.
+withdraw a request whose acknowledge lasted at least one ``reg_clk`` period before the reset (Buffet cluster
+specification, section Register port). If you run ``reg_clk`` much slower than 5.0 ns, check that window again.
 
 Resets
 ------

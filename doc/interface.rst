@@ -603,12 +603,13 @@ Register access during traffic
 Resets
 ------
 
-Number the ``clk`` edges from the first one at which ``rst_n`` is low. ``n_fill_ready`` is low after edge 2, when the top's
-synchronized reset starts. Every south ready is low after edge 6, when the tile's own reset starts, and every read
-``data_valid`` output after edge 7. Numbered the same way from the first edge at which ``rst_n`` is high,
-``n_fill_ready`` is high again after edge 3 unless ``t_bist_en`` is high, and every south ready after edge 6. The tiles
-leave reset three cycles after the rest of the top, one cycle before the first word of a beat accepted at once can reach
-them (Buffet cluster specification, section Resets).
+Number the ``clk`` edges from the first one at which ``rst_n`` is low. ``n_fill_ready`` is low after edge 2, when the
+top's synchronized reset starts. ``n_credit_valid`` is low after edge 3 until new beats retire, and the credits that it
+shows after edges 1 and 2 belong to work accepted before the reset. Every south ready is low after edge 6, when the
+tile's own reset starts, and every read ``data_valid`` output after edge 7. Numbered the same way from the first edge at
+which ``rst_n`` is high, ``n_fill_ready`` is high again after edge 3 unless ``t_bist_en`` is high, and every south ready
+after edge 6. The tiles leave reset three cycles after the rest of the top, one cycle before the first word of a beat
+accepted at once can reach them (Buffet cluster specification, section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -636,8 +637,9 @@ them (Buffet cluster specification, section Resets).
        lost or applied after the reset
      - ``reset_reg``
    * - ``rst_n`` alone after the core performed an access
-     - the access is not performed again, ``w_ack`` rises for it, possibly while the reset is still asserted, and a write
-       is lost to the reset
+     - the access is not performed again, unless the reset starts less than one ``reg_clk`` period after the core's
+       acknowledge, when the access may be performed again after the 32-cycle window, as in the row above. Otherwise
+       ``w_ack`` rises for it, possibly while the reset is still asserted, and a write is lost to the reset
      - ``reset_reg``
    * - register access started in the first cycle after ``rst_n`` ends
      - performed once the 32-cycle ignore window has passed, and acknowledged normally

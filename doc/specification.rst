@@ -264,8 +264,8 @@ access acknowledged after the reset began. An acknowledge given just before a co
 the reset, and the write of that access is lost with the reset.
 
 After a core reset ends, the core side ignores the request for 32 ``clk`` cycles (28.4 ns). The ``reg_clk`` side needs at
-most three of its periods to see an acknowledge given before the reset and withdraw its request, so an access that was
-answered before the reset is not performed again.
+most three of its periods to see an acknowledge that lasts at least one ``reg_clk`` period before the reset and withdraw its
+request, so an access answered that way is not performed again.
 
 The register file is in the ``clk`` domain. It holds the window of each tile, the clock-gate overrides, the L2 and tile
 status, the error flags and the BIST status. Reads have no side effects. A window write takes effect once the tile's credit

@@ -24,7 +24,7 @@ module register_port
 );
 
   // Ignore requests for 32 cycles after a core reset. This covers four reg_clk periods and both synchronizers,
-  // so a request answered before the reset is not served again.
+  // so a request whose acknowledge lasted a reg_clk period before the reset is not served again.
   localparam int IGNORE_CYCLES = 32;
   localparam int IGNORE_BITS = $clog2(IGNORE_CYCLES + 1);
 
@@ -182,8 +182,10 @@ module register_port
     end
   end
 
-  // Drop the acknowledge in the first cycle of a core reset.
-  // Both inputs are clk flops that never switch in opposite directions together, so the crossing stays glitch-free.
+  // Drop the acknowledge in the first cycle of a core reset
+  // core_ack rises at the edge at which rst_n falls when access_done was high, which can glitch, and a reset that
+  // starts a few cycles after the acknowledge leaves a pulse shorter than a reg_clk period. The register side can miss
+  // either, and its request then stays up and the access is performed again after the ignore window.
   assign ack_to_register = core_ack & rst_n;
 
   // Pass the held request on
