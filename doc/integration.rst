@@ -292,7 +292,8 @@ With ``t_bist_en`` high and ``t_scan_en`` low, a March C- engine tests all eight
 Wait for ``t_bist_done`` rather than counting cycles. ``t_bist_fail`` rises with it if any bank mismatched, and the
 failing banks can be read in ``BIST_STATUS`` over the register port, which works during the test. Both outputs hold
 until ``t_bist_en`` falls. The L2 contents are undefined after the test, and ``n_fill_ready`` stays low until ``rst_n``
-is applied. The Buffet cluster specification, section Memory BIST, gives the test sequence and its length.
+is applied. The Buffet cluster specification, section Memory BIST, gives the test sequence, and the Buffet cluster
+interface, section BIST entry and exit, gives its length.
 
 Power connection
 ----------------

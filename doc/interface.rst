@@ -672,7 +672,9 @@ Change ``t_bist_en`` only while ``rst_n`` is low or the core is idle (no token l
      - Outcome at the ports
      - Bench run
    * - ``t_bist_en`` rises
-     - ``n_fill_ready`` falls and the March C- test starts, and a passing test ends 2,565 cycles later
+     - ``n_fill_ready`` falls and the March C- test starts. Numbering the ``clk`` edges from the first at which
+       ``t_bist_en`` is high, ``n_fill_ready`` is low after edge 2 and a passing test raises ``t_bist_done`` after edge
+       2,565
      - ``bist``
    * - test complete
      - ``t_bist_done`` rises, with ``t_bist_fail`` if any bank mismatched, and ``BIST_STATUS`` shows the same with the
@@ -685,7 +687,8 @@ Change ``t_bist_en`` only while ``rst_n`` is low or the core is idle (no token l
      - a new test starts
      - none
    * - ``rst_n`` while ``t_bist_en`` stays high
-     - the test starts again from its first element after the reset
+     - the test starts again from its first element after the reset. A test started or restarted by a core reset with
+       ``t_bist_en`` high raises ``t_bist_done`` after edge 2,567, numbered from the first edge at which ``rst_n`` is high
      - ``bist``
    * - core reset after BIST
      - normal operation resumes with an empty L2

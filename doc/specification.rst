@@ -278,11 +278,11 @@ Memory BIST
 The BIST engine becomes active in the cycle after the registered pin goes high and stays active until the next core reset.
 While it is active it owns all eight SRAMs and ``n_fill_ready`` is low. The engine tests the eight banks in parallel with
 the words 0 and all ones in six elements: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). That is ten
-operations per row over 256 rows, and a passing run ends 2,565 cycles (2.28 us) after ``t_bist_en`` rises.
-``t_bist_done`` then rises, with ``t_bist_fail`` on any mismatch, and both hold until ``t_bist_en`` falls, which clears
-them with the failing-bank field. Read ``BIST_STATUS`` before ``t_bist_en`` falls. A new rise of ``t_bist_en`` without a
-core reset starts a new run. After the test the SRAMs stay with the engine, disabled, so ``n_fill_ready`` stays low and the
-L2 contents are undefined until the next core reset.
+operations per row over 256 rows, and the Buffet cluster interface, section BIST entry and exit, gives the edge after
+which ``t_bist_done`` rises. ``t_bist_fail`` rises with it on any mismatch, and both hold until ``t_bist_en`` falls,
+which clears them with the failing-bank field. Read ``BIST_STATUS`` before ``t_bist_en`` falls. A new rise of
+``t_bist_en`` without a core reset starts a new run. After the test the SRAMs stay with the engine, disabled, so
+``n_fill_ready`` stays low and the L2 contents are undefined until the next core reset.
 
 The engine's row, chip enables and write enables are merged with the functional ones by an OR, which keeps the row path
 short. This is safe because the functional side drives zeros while the engine is active.
