@@ -157,10 +157,11 @@ tile, the counter, the words in flight, the occupancy and the unreturned credits
 ``x_wake`` is high for a tile in each cycle in which a channel holds a token whose mask includes that tile, and for one
 cycle after that token finishes. It is therefore high at least one cycle before a word can reach the tile.
 
-A tile whose compute array stops shrinking stops its own tokens only. Lines retire in order, though, so every line written
-after that tile's oldest unsent line stays allocated, and after at most 1024 further lines the producer runs out of line
-credits and every tile stops. The compute array must never make a tile's shrink wait for data that lies more than 1024 lines
-further on in the stream.
+A tile whose compute array stops shrinking stops its own tokens only. Lines and token entries retire in order, though, so
+every line written after that tile's oldest unsent line stays allocated, as does every token opened after its oldest
+unfinished token. After at most 1024 further lines or 15 further tokens the producer runs out of credits and every tile
+stops. The compute array must never make a tile's shrink wait for data that lies more than 1024 lines or 15 tokens further
+on in the stream.
 
 The tile
 ~~~~~~~~
