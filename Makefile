@@ -87,8 +87,9 @@ TILE_PLACE_KEY := $(call key,$(SETUP) flow/place.tcl,$(TILE_GLOBAL_KEY))
 TILE_ABSTRACT_KEY := $(call key,$(SETUP) flow/abstract.tcl,$(TILE_PLACE_KEY))
 
 # Synthesize the tile
+# Later stages are keyed by the netlist, so they stand when an RTL change outside the tile leaves it the same.
 $(TILE)/stamps/1_synth.$(TILE_SYNTH_KEY):
-	$(call clear,$(TILE),1_synth 2_floorplan 3_pdn 4_scan 5_1_global 5_place abstract)
+	$(call clear,$(TILE),1_synth)
 	rm -rf $(TILE)/orfs
 	mkdir -p $(TILE)/stamps $(TILE)/logs $(TILE)/reports
 	$(ORFS_SYNTH) DESIGN_CONFIG=$(ROOT)/flow/buffet_tile/config.mk WORK_HOME=$(TILE)/orfs \
@@ -242,7 +243,7 @@ CLUSTER_PLACE_KEY := $(call key,$(SETUP) flow/place.tcl,$(CLUSTER_GLOBAL_KEY))
 
 # Synthesize the top with the tile as a black box
 $(CLUSTER)/stamps/1_synth.$(CLUSTER_SYNTH_KEY):
-	$(call clear,$(CLUSTER),1_synth 2_floorplan 3_pdn grid 4_scan 5_1_global 5_place)
+	$(call clear,$(CLUSTER),1_synth)
 	rm -rf $(CLUSTER)/orfs
 	mkdir -p $(CLUSTER)/stamps $(CLUSTER)/logs $(CLUSTER)/reports
 	$(ORFS_SYNTH) DESIGN_CONFIG=$(ROOT)/flow/buffet_cluster/config.mk WORK_HOME=$(CLUSTER)/orfs \
