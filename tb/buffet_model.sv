@@ -176,6 +176,7 @@ package buffet_model;
     // Figures
     int read_latency_worst;
     read_request held_clean_reads[$];
+    read_request waited_reads[$];
     int exact_words[$];
     int measured_word[$];
     int measured_accept[$];
@@ -228,6 +229,7 @@ package buffet_model;
       measured_accept.delete();
       measured_isolated.delete();
       held_clean_reads.delete();
+      waited_reads.delete();
       exact_words.delete();
     endfunction
 
@@ -647,6 +649,8 @@ package buffet_model;
 
       // Bound a read that waited behind another request
       learn_high(request.word, cycle - 4, cycle);
+      if (port_clean)
+        waited_reads.push_back(request);
       if (high_before != NEVER && blocking != 2) begin
         int bound = maximum(request.accepted + 4, previous + 1);
         bound = maximum(bound, high_before + 4);
@@ -911,7 +915,21 @@ package buffet_model;
         end
       end
       held_clean_reads.delete();
+      worst = maximum(worst, waited_read_latency());
       read_latency_worst = worst;
+      return worst;
+    endfunction
+
+    // Worst latency of reads on a free port that found their entry filled but an older update of it pending
+    // The bound of 4 cycles carries no condition on updates, so these reads count for the figure.
+    function int waited_read_latency();
+      int worst = -1;
+      foreach (waited_reads[i]) begin
+        read_request request = waited_reads[i];
+        if (readable_high[request.word] <= request.accepted)
+          worst = maximum(worst, request.data_cycle - request.accepted);
+      end
+      waited_reads.delete();
       return worst;
     endfunction
 
