@@ -15,9 +15,11 @@ synth = "$top/1_synth.v"
 odb = "$top/final.odb"
 gds = "$top/final.gds"
 
-# Each SRAM counts at its enabled power, as at full load, whatever the workload's share of enabled cycles
+# Each SRAM counts at its enabled power, as at full load, whatever the workload's share of enabled cycles. The
+# activity ends with the drain of the 16-beat workload, ahead of the workload run's short-token loads.
 [power]
 macro_mw.fakeram_256x64 = 3.0
+to_ns = "workload_end_ns"
 
 # Modes
 [[mode]]

@@ -8,6 +8,10 @@ synth = "build/buffet_tile/1_synth.v"
 odb = "build/buffet_tile/final.odb"
 gds = "build/buffet_tile/final.gds"
 
+# Activity up to the drain of the 16-beat workload, ahead of the workload run's short-token loads
+[power]
+to_ns = "workload_end_ns"
+
 # Modes
 [[mode]]
 name = "func"

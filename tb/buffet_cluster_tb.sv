@@ -12,6 +12,7 @@ module buffet_cluster_tb;
   typedef enum int {
     MODE_MANUAL,
     MODE_STREAM,
+    MODE_FULL,
     MODE_RANDOM,
     MODE_DRAIN
   } tile_mode_t;
@@ -291,6 +292,7 @@ module buffet_cluster_tb;
   int producer_line_cap = L2_LINES;
   int producer_gap_percent = 0;
   int workload_length = 16;
+  int workload_length_max = 0;
   bit [TILES-1:0] workload_masks[2] = '{8'h0f, 8'hf0};
   int workload_next = 0;
   bit [TILES-1:0] random_exclude = '0;
@@ -306,6 +308,8 @@ module buffet_cluster_tb;
   request_t shrink_queue[TILES][$];
   int stream_probe[TILES];
   int stream_keep = 4;
+  int full_read[TILES][2];
+  int full_update[TILES];
   int probe_request[TILES];
   bit probe_isolated[TILES];
   int reads_served[TILES];
@@ -601,7 +605,8 @@ module buffet_cluster_tb;
   task automatic generate_beats();
     if (producer_mode == PRODUCER_WORKLOAD) begin
       while (beat_queue.size() < 64) begin
-        add_token(workload_masks[workload_next], workload_length);
+        add_token(workload_masks[workload_next], (workload_length_max > workload_length) ?
+                  random.range(workload_length, workload_length_max) : workload_length);
         workload_next = 1 - workload_next;
       end
     end
@@ -781,6 +786,11 @@ module buffet_cluster_tb;
             return word - tile.head;
         end
       end
+      MODE_FULL: begin
+        word = full_read[t][p];
+        if (read_ready[t][p] && word < tile.produced() && word - tile.head < tile.window_low())
+          return word - tile.head;
+      end
       MODE_RANDOM: begin
         if (read_ready[t][p] && random.chance(read_percent))
           return random_read_offset(tile);
@@ -842,6 +852,8 @@ module buffet_cluster_tb;
           end
           if (tile_mode[t] == MODE_STREAM && p == 0 && !measured)
             stream_probe[t] = tile.head + offset + 1;
+          if (tile_mode[t] == MODE_FULL && !measured)
+            full_read[t][p]++;
         end
       end
       else if (tile_mode[t] == MODE_RANDOM && !read_ready[t][p] && random.chance(junk_percent))
@@ -877,6 +889,10 @@ module buffet_cluster_tb;
             offset = word - tile.head;
         end
       end
+      MODE_FULL: begin
+        if (update_ready[t] && full_update[t] < tile.known)
+          offset = full_update[t] - tile.head;
+      end
       MODE_RANDOM: begin
         if (update_ready[t] && random.chance(update_percent))
           offset = random_update_offset(tile);
@@ -891,6 +907,8 @@ module buffet_cluster_tb;
           $display("TRACE cycle %0d tile %0d update offset %0d word %0d data %016h", cycle, t, offset,
                    tile.head + offset, update_data[t]);
         tile.accept_update(cycle, offset, update_data[t]);
+        if (tile_mode[t] == MODE_FULL)
+          full_update[t]++;
         if (from_queue)
           void'(update_queue[t].pop_front());
       end
@@ -920,6 +938,10 @@ module buffet_cluster_tb;
         if (tile.known - tile.head > stream_keep)
           count = minimum(tile.known - tile.head - stream_keep, ENTRIES);
       end
+      MODE_FULL: begin
+        if (full_returned(t) > 0)
+          count = minimum(full_returned(t), ENTRIES);
+      end
       MODE_RANDOM:
         count = random_shrink(tile);
       MODE_DRAIN: begin
@@ -942,6 +964,18 @@ module buffet_cluster_tb;
     else if (tiles_in_reset() && random.chance(50))
       shrink_valid[t] = 1;
   endtask
+
+  // Count the words past the head that both read ports have returned and the update port has written
+  function automatic int full_returned(int t);
+    tile_model tile = model.tiles[t];
+    int word = full_update[t];
+    for (int p = 0; p < 2; p++) begin
+      word = minimum(word, full_read[t][p]);
+      foreach (tile.pending_reads[p][i])
+        word = minimum(word, tile.pending_reads[p][i].word);
+    end
+    return word - tile.head;
+  endfunction
 
   // Choose a random shrink count, or -1
   function automatic int random_shrink(tile_model tile);
@@ -1462,7 +1496,7 @@ module buffet_cluster_tb;
     return real'(tile.known_by(finish) - tile.known_by(start)) / real'(finish - start);
   endfunction
 
-  // Full load: two four-tile tokens alternating
+  // Full load: two four-tile tokens alternating, then the short-token workloads
   task automatic test_workload();
     int window_start;
     int window_length = 4000;
@@ -1500,8 +1534,8 @@ module buffet_cluster_tb;
       if (rate < read_rate)
         read_rate = rate;
     end
-    $display("FIGURE fill_rate %0.4f", fill_rate);
-    $display("FIGURE read_rate %0.4f", read_rate);
+    $display("FIGURE fill_rate_sixteen_beat %0.4f", fill_rate);
+    $display("FIGURE read_rate_sixteen_beat %0.4f", read_rate);
     if (fill_rate < 0.99)
       mismatch(cycle, $sformatf("fill rate %0.4f below 0.99", fill_rate));
     if (read_rate < 1.98)
@@ -1515,6 +1549,62 @@ module buffet_cluster_tb;
     $display("buffet_cluster_tb: slowest tile received %0.4f words per cycle", slowest);
     drain_all();
     check_idle_status();
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+
+    // Repeat with short tokens, and give the worst rates of the three
+    full_load("one_beat", 1, 1, fill_rate, read_rate);
+    full_load("two_to_eight", 2, 8, fill_rate, read_rate);
+    $display("FIGURE fill_rate %0.4f", fill_rate);
+    $display("FIGURE read_rate %0.4f", read_rate);
+  endtask
+
+  // Full load with tokens of a range of lengths, each word read on both ports, updated and then shrunk
+  // The rates lower the worst ones given, and the sign-off goals judge them, so the testbench sets no bound here.
+  task automatic full_load(string name, int shortest, int longest, inout real worst_fill, inout real worst_read);
+    int start_delay = 100;
+    int warm_up = 2000;
+    int window_length = 12000;
+    int beats_start;
+    int reads_start[TILES];
+    real fill_rate;
+    real read_rate = 1.0e9;
+
+    $display("buffet_cluster_tb: cycle %0d full load: tokens of %0d to %0d beats to masks 0f and f0 alternating",
+             cycle, shortest, longest);
+    workload_masks = '{8'h0f, 8'hf0};
+    workload_next = 0;
+    workload_length = shortest;
+    workload_length_max = longest;
+    producer_line_cap = L2_LINES;
+    producer_mode = PRODUCER_WORKLOAD;
+
+    // Start the compute arrays once the tiles are full and tokens queue behind them
+    wait_cycles(start_delay);
+    for (int t = 0; t < TILES; t++) begin
+      full_read[t][0] = model.tiles[t].head;
+      full_read[t][1] = model.tiles[t].head;
+      full_update[t] = model.tiles[t].head;
+      tile_mode[t] = MODE_FULL;
+    end
+    wait_cycles(warm_up - start_delay);
+
+    // Measure
+    beats_start = beats_accepted;
+    for (int t = 0; t < TILES; t++)
+      reads_start[t] = reads_served[t];
+    $display("buffet_cluster_tb: measuring %s from cycle %0d for %0d cycles", name, cycle, window_length);
+    wait_cycles(window_length);
+    fill_rate = real'(beats_accepted - beats_start) / real'(window_length);
+    for (int t = 0; t < TILES; t++)
+      read_rate = (real'(reads_served[t] - reads_start[t]) / real'(window_length) < read_rate) ?
+                  real'(reads_served[t] - reads_start[t]) / real'(window_length) : read_rate;
+    $display("FIGURE fill_rate_%s %0.4f", name, fill_rate);
+    $display("FIGURE read_rate_%s %0.4f", name, read_rate);
+    worst_fill = (fill_rate < worst_fill) ? fill_rate : worst_fill;
+    worst_read = (read_rate < worst_read) ? read_rate : worst_read;
+    workload_length = 16;
+    workload_length_max = 0;
+    drain_all();
   endtask
 
   // Two tiles streaming, the rest idle
