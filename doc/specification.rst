@@ -381,7 +381,8 @@ Read pipeline
 
 The limit of 4 cycles, with no spare, holds for a read of a filled entry accepted while no earlier request of its port is
 held, provided no older update of the same entry remains in an update slot after the acceptance cycle. The bench's
-``read_latency`` figure is measured over the reads that meet this condition.
+``read_latency`` figure is measured over every read of a filled entry accepted while no earlier request of its port is
+held, so it includes the reads below.
 
 A read of a filled entry that finds an older update of the entry still waiting returns its data 4 cycles after the cycle in
 which that update leaves its check slot, and it always returns the updated word. This happens in two ways, both found by

@@ -15,11 +15,13 @@ the low bank of each pair mirrored, and the top's logic, under fill, in the 72 u
 
 ## Status
 
-Both levels pass `signoff`. The tile gave SIGNOFF PASS on `signoff/buffet_tile.toml` in run tile-12
+Both levels passed `signoff` in their last runs. The tile gave SIGNOFF PASS on `signoff/buffet_tile.toml` in run tile-12
 (runs/tile_signoff.rst), and its rebuilds on new machines (runs tile-13 and tile-14) passed again with the same
 recorded figures. The top gave SIGNOFF PASS on `signoff/buffet_cluster.toml` in run cluster-19, with 29 checks
-passed, setup +0.0095 ns at SS and hold +0.0073 ns at FF (`runs/signoff.csv`). The block as a whole is not yet
-signed off, because one of the project's own checks, flat timing across the two levels, fails (see below).
+passed, setup +0.0095 ns at SS and hold +0.0073 ns at FF (`runs/signoff.csv`). At this commit the testbench's
+figures miss three of the top's goals, the read bound and both full-load rates, which stand in `signoff/pending` (see
+the table of targets). The block as a whole is not yet signed off, also because one of the project's own checks, flat
+timing across the two levels, fails (see below).
 
 The top (die 434.59 x 177.12 um, 72 um port strip) reached GDS in runs cluster-10 to cluster-19. Run cluster-13
 routed it with far clock loads on buffers beside their leaf buffers and slew and load repaired to two thirds and
@@ -92,9 +94,9 @@ sized for the synthesized cell area then, 2,468.6 um2 at 57.9%.
 | placed cells, eight tiles and the top | about 191,000 | tile 22,797 routed (signoff placed_cells); top 49,167 instances routed (signoff placed_cells), 10,482 of them named as hold buffers | tile-12, cluster-19 | cd3a113 |
 | `ENTRIES` | 24 to 40 | 32 | runs/entries_sizing.rst | 64bca8f |
 | fill at the north port to readable | at most 8 cycles | 6 | bench, all runs | 4a887d8 |
-| read request to data | at most 4 cycles | 4 (see below) | bench, all runs | 4a887d8 |
-| beats accepted per cycle at full load | at least 0.99 | 1.00 | bench, workload | 4a887d8 |
-| reads per cycle, slowest tile, full load | at least 1.98 | 2.00 | bench, workload | 4a887d8 |
+| read request to data | at most 4 cycles | 623, misses (4 in the workload run, see below) | bench, random seed 1 | ba1e943 |
+| beats accepted per cycle at full load | at least 0.99 | 0.500 with one-beat tokens, misses (0.9736 with 2 to 8 beats, 1.000 with 16 beats) | bench, workload | ba1e943 |
+| reads per cycle, slowest tile, full load | at least 1.98 | 1.000 with one-beat tokens, misses (1.9468 with 2 to 8 beats, 2.000 with 16 beats) | bench, workload | ba1e943 |
 | lines and branches covered | 90% | 100% and 100% at both levels | coverage | 29dbadf |
 | mutants caught, all and control | 85% and 70% | top 96.7% and 95%, tile 100% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only lock,design,bench,coverage,mutants` at each level | eb654b7 |
 | tile utilization at RTL freeze | 58% | 57.9% synthesized, 71.9% routed | tile-12 | bfefbd1 |
@@ -105,10 +107,17 @@ sized for the synthesized cell area then, 2,468.6 um2 at 57.9%.
 | flat timing across the two levels | at least 0 | setup -0.036 ns at SS, hold -0.001 ns at FF (func and mbist); shift met | own check, flat timing, cluster-19 and tile-14 | cd3a113 |
 | tile views against flat timing, ten worst tile pins | within a few ps | within 2.5 ps at setup SS, 1 ps at hold FF | own check, flat timing, cluster-19 with tile-12's views of the new stage | eeb8619 |
 
-The read bound of 4 cycles holds for a read of a filled entry when no earlier request of its port is
-held and no older update of the same entry still waits in an update slot. The model-check found the
-two cases where such an update makes a read wait longer (specification, section Model-check). The
-requirements state the bound without that condition, so it is listed as a miss in `signoff/pending`.
+The read figure takes every read of a filled entry accepted while no earlier request of its port is held. Such a read
+also waits for an older update of its entry that is still in an update slot (Buffet cluster specification, section
+Read pipeline). It returns one cycle late when that update waited for its own fill, and it waits as long as another
+entry's fill takes when the update is queued behind an update held for that fill, which in run random seed 1 took 623
+cycles.
+
+The full-load rates are the worst of the workload run's three loads, with tokens of 16 beats, of one beat and of 2 to
+8 beats, alternating between masks 0x0F and 0xF0. The 16-beat load is measured over 4,000 cycles, the other two over
+12,000 cycles after 2,000 of warm-up. Tokens waiting in the token table get a channel at most every second cycle
+(Buffet cluster specification, section Distribution), so one-beat tokens are accepted at 0.500 beats per cycle. The
+read bound and both rates are listed as misses in `signoff/pending`.
 
 The mutants run of both levels passes its limits. The tile's sign-off also runs the tile's own testbench
 (`tb/buffet_tile_tb.sv`), which drives the tile's pins and offers words without `x_wake` to see the root gate close
