@@ -35,7 +35,7 @@ help:
 	@echo "targets: tile-synth tile-floorplan tile-pdn tile-scan tile-global tile-place tile-abstract"
 	@echo "         tile-cts tile-grt tile-route tile-final tile-views tile-picture"
 	@echo "         cluster-synth cluster-floorplan cluster-pdn cluster-grid cluster-scan cluster-global"
-	@echo "         cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-trim cluster-reroute"
+	@echo "         cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-trim"
 	@echo "         cluster-final cluster-views"
 	@echo "         cluster-picture ci check check-tile check-cluster pictures model entries-bench signoff"
 	@echo "options: THREADS=$(THREADS) VARIANT=name TILE_SYNTH='ORFS settings' CLUSTER_SYNTH='ORFS settings'"
@@ -312,7 +312,7 @@ CLUSTER_CTS_KEY := $(call key,$(SETUP) flow/cluster_cts.tcl flow/scan_order.tcl,
 
 # Build the top's register trees and the tile trunk, then repair setup and hold at both corners
 $(CLUSTER)/stamps/6_cts.$(CLUSTER_CTS_KEY): $(CLUSTER)/stamps/5_place.$(CLUSTER_PLACE_KEY)
-	$(call clear,$(CLUSTER),6_cts 7_1_grt 7_2_route 7_3_eco 7_4_trim 7_5_reroute final views)
+	$(call clear,$(CLUSTER),6_cts 7_1_grt 7_2_route 7_3_eco 7_4_trim final views)
 	$(CLUSTER_BACKEND_ENV) $(OPENROAD) flow/cluster_cts.tcl 2>&1 | tee $(CLUSTER)/logs/6_cts.log
 	touch $@
 
@@ -320,44 +320,37 @@ CLUSTER_GRT_KEY := $(call key,$(SETUP) flow/cluster_global_route.tcl,$(CLUSTER_C
 CLUSTER_ROUTE_KEY := $(call key,$(SETUP) flow/cluster_route.tcl,$(CLUSTER_GRT_KEY))
 CLUSTER_ECO_KEY := $(call key,$(SETUP) flow/extract.tcl flow/cluster_eco.tcl flow/eco_procs.tcl,$(CLUSTER_ROUTE_KEY))
 CLUSTER_TRIM_KEY := $(call key,$(SETUP) flow/cluster_trim.tcl flow/eco_procs.tcl,$(CLUSTER_ECO_KEY))
-CLUSTER_REROUTE_KEY := $(call key,$(SETUP) flow/cluster_reroute.tcl,$(CLUSTER_TRIM_KEY))
 
-# The final stage takes the repaired, trimmed and rerouted top, or with CLUSTER_ECO=0 the routed top as it stands
+# The final stage takes the repaired and trimmed top, or with CLUSTER_ECO=0 the routed top as it stands
 CLUSTER_ECO ?= 1
-CLUSTER_FINAL_SOURCE := $(if $(filter 1,$(CLUSTER_ECO)),7_5_reroute,7_2_route)
-CLUSTER_FINAL_AFTER := $(if $(filter 1,$(CLUSTER_ECO)),7_5_reroute.$(CLUSTER_REROUTE_KEY),7_2_route.$(CLUSTER_ROUTE_KEY))
+CLUSTER_FINAL_SOURCE := $(if $(filter 1,$(CLUSTER_ECO)),7_4_trim,7_2_route)
+CLUSTER_FINAL_AFTER := $(if $(filter 1,$(CLUSTER_ECO)),7_4_trim.$(CLUSTER_TRIM_KEY),7_2_route.$(CLUSTER_ROUTE_KEY))
 CLUSTER_FINAL_KEY := $(call key,$(SETUP) flow/cluster_final.tcl $(TILE)/final.gds,$(CLUSTER_FINAL_AFTER))
 CLUSTER_VIEWS_KEY := $(call key,$(SETUP) flow/views.tcl flow/view_arcs.tcl flow/view_liberty.py constraints/buffet_cluster.common.tcl,$(CLUSTER_FINAL_KEY))
 
 # Route the top, globally first so that overflow and timing are judged before detailed routing
 $(CLUSTER)/stamps/7_1_grt.$(CLUSTER_GRT_KEY): $(CLUSTER)/stamps/6_cts.$(CLUSTER_CTS_KEY)
-	$(call clear,$(CLUSTER),7_1_grt 7_2_route 7_3_eco 7_4_trim 7_5_reroute final views)
+	$(call clear,$(CLUSTER),7_1_grt 7_2_route 7_3_eco 7_4_trim final views)
 	$(CLUSTER_BACKEND_ENV) $(OPENROAD) flow/cluster_global_route.tcl 2>&1 | tee $(CLUSTER)/logs/7_1_grt.log
 	touch $@
 
 $(CLUSTER)/stamps/7_2_route.$(CLUSTER_ROUTE_KEY): $(CLUSTER)/stamps/7_1_grt.$(CLUSTER_GRT_KEY)
-	$(call clear,$(CLUSTER),7_2_route 7_3_eco 7_4_trim 7_5_reroute final views)
+	$(call clear,$(CLUSTER),7_2_route 7_3_eco 7_4_trim final views)
 	$(CLUSTER_BACKEND_ENV) $(OPENROAD) flow/cluster_route.tcl 2>&1 | tee $(CLUSTER)/logs/7_2_route.log
 	touch $@
 
 # Repair the extracted routed top by threshold swaps, sizing, clock pin moves and hold buffers laid or taken out,
 # and route it again
 $(CLUSTER)/stamps/7_3_eco.$(CLUSTER_ECO_KEY): $(CLUSTER)/stamps/7_2_route.$(CLUSTER_ROUTE_KEY)
-	$(call clear,$(CLUSTER),7_3_eco 7_4_trim 7_5_reroute final views)
+	$(call clear,$(CLUSTER),7_3_eco 7_4_trim final views)
 	$(CLUSTER_BACKEND_ENV) EXTRACT_STAGE=7_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(CLUSTER)/logs/7_2_extract.log
 	$(CLUSTER_BACKEND_ENV) $(OPENROAD) flow/cluster_eco.tcl 2>&1 | tee $(CLUSTER)/logs/7_3_eco.log
 	touch $@
 
 # Swap cells of the last setup misses to SLVT where the hold margin allows, with no move and no new route
 $(CLUSTER)/stamps/7_4_trim.$(CLUSTER_TRIM_KEY): $(CLUSTER)/stamps/7_3_eco.$(CLUSTER_ECO_KEY)
-	$(call clear,$(CLUSTER),7_4_trim 7_5_reroute final views)
+	$(call clear,$(CLUSTER),7_4_trim final views)
 	$(CLUSTER_BACKEND_ENV) $(OPENROAD) flow/cluster_trim.tcl 2>&1 | tee $(CLUSTER)/logs/7_4_trim.log
-	touch $@
-
-# Route the nets of the sign-off's router markers again
-$(CLUSTER)/stamps/7_5_reroute.$(CLUSTER_REROUTE_KEY): $(CLUSTER)/stamps/7_4_trim.$(CLUSTER_TRIM_KEY)
-	$(call clear,$(CLUSTER),7_5_reroute final views)
-	$(CLUSTER_BACKEND_ENV) $(OPENROAD) flow/cluster_reroute.tcl 2>&1 | tee $(CLUSTER)/logs/7_5_reroute.log
 	touch $@
 
 # Write the final database, DEF, netlist and timing, then stream the GDS with the cells and the tile
@@ -384,19 +377,18 @@ $(CLUSTER)/stamps/views.$(CLUSTER_VIEWS_KEY): $(CLUSTER)/stamps/final.$(CLUSTER_
 	touch $@
 
 # The top's back end takes the routed tile's views and layout
-.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-trim cluster-reroute cluster-final cluster-views
+.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-trim cluster-final cluster-views
 .PHONY: cluster-picture
-cluster-cts cluster-grt cluster-route cluster-eco cluster-trim cluster-reroute cluster-final cluster-views: cluster-synth tile-views
+cluster-cts cluster-grt cluster-route cluster-eco cluster-trim cluster-final cluster-views: cluster-synth tile-views
 	$(MAKE) --no-print-directory $@-stage
 
 .PHONY: cluster-cts-stage cluster-grt-stage cluster-route-stage cluster-eco-stage cluster-trim-stage cluster-final-stage
-.PHONY: cluster-reroute-stage cluster-views-stage
+.PHONY: cluster-views-stage
 cluster-cts-stage: $(CLUSTER)/stamps/6_cts.$(CLUSTER_CTS_KEY)
 cluster-grt-stage: $(CLUSTER)/stamps/7_1_grt.$(CLUSTER_GRT_KEY)
 cluster-route-stage: $(CLUSTER)/stamps/7_2_route.$(CLUSTER_ROUTE_KEY)
 cluster-eco-stage: $(CLUSTER)/stamps/7_3_eco.$(CLUSTER_ECO_KEY)
 cluster-trim-stage: $(CLUSTER)/stamps/7_4_trim.$(CLUSTER_TRIM_KEY)
-cluster-reroute-stage: $(CLUSTER)/stamps/7_5_reroute.$(CLUSTER_REROUTE_KEY)
 cluster-final-stage: $(CLUSTER)/stamps/final.$(CLUSTER_FINAL_KEY)
 cluster-views-stage: $(CLUSTER)/stamps/views.$(CLUSTER_VIEWS_KEY)
 

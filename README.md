@@ -70,7 +70,9 @@ later, against extraction (runs/cluster_estimate.rst); the flow keeps the platfo
 
 The last routed layout is run cluster-19's. Its route is cluster-13's (flow scripts of commit 2db66ef), its ECO and
 trim stages are those of commit 3f52879, its route repair stage is that of commit cd3a113, and the detailed routes of
-the ECO and of the repair ran with 14 threads (`THREADS=14`). Since then the scan chains have been split, one for each
+the ECO and of the repair ran with 14 threads (`THREADS=14`). The route repair stage (`flow/cluster_reroute.tcl`)
+routes only the net of cluster-18's marker, so it stays in the tree for that commit and is no longer part of the build:
+the final stage takes the trimmed top. Since then the scan chains have been split, one for each
 tile and three for the top, so that the longest holds 3,186 flops instead of 30,654. The flow at this commit has been
 run to placement only (run cluster-20, runs/cluster_scan_chains.rst), and has not been routed or signed off.
 
@@ -165,8 +167,7 @@ scan targets, and runs `signoff run --early` on the placed tile and on the top's
 | `make tile-place`, `make cluster-place` | each level through placement, a database a stage in `build/` |
 | `make tile-views`, `make cluster-views` | each level routed, its GDS (`final.gds`) and its hand-off views |
 | `make cluster-eco` | the top's ECO on its extracted routed wires, with the constraints read again on them: threshold swaps, sizing, clock pins moved onto far-load buffers, hold buffers taken out where hold at FF keeps 25 ps and laid where it misses, then the changed nets routed again globally and every net in detail on its guides |
-| `make cluster-trim` | after the ECO, threshold swaps on the paths still short of setup, each kept only where hold at FF keeps its margin, with no cell moved and no wire changed |
-| `make cluster-reroute` | after the trim, the nets of the sign-off's router markers routed again; the final stage takes it unless `CLUSTER_ECO=0` is given, which takes the route as it stands |
+| `make cluster-trim` | after the ECO, threshold swaps on the paths still short of setup, each kept only where hold at FF keeps its margin, with no cell moved and no wire changed; the final stage takes the trimmed top, or with `CLUSTER_ECO=0` the route as it stands |
 | `make tile-abstract` | the placed tile's LEF and Liberty, for early top trials (`TILE_VIEW_SOURCE=placed`) |
 | `make -k signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks |
 | `make power`, `make ir`, `make scan-flush`, `make four-state`, `make flat-timing`, `make design-targets` | the project's own checks, one at a time |
