@@ -94,7 +94,10 @@ module buffet_tile
   logic [2:0]                  slot_go;
   logic [2:0]                  slot_error;
   logic [2:0][OFFSET_BITS-1:0] slot_index;
+  logic [2:0]                  slot_expired;
   logic [2:0][1:0]             port_waiting;
+  logic [1:0]                  read_forward;
+  logic [1:0]                  read_forward_request;
 
   // Update data
   logic                 update_request_clk;
@@ -124,8 +127,8 @@ module buffet_tile
   end
 
   // Register the window at the edge
-  // The window only feeds the offset check, and the top changes it only when nothing is outstanding, so a
-  // register on the free clock takes the spine delay off the check without a gate enable of its own.
+  // The window only feeds the offset checks, and the top changes it only when nothing is outstanding, so a
+  // register on the free clock takes the spine delay off the checks without a gate enable of its own.
   always_ff @(posedge clk) begin
     window_q <= x_window;
   end
@@ -236,7 +239,8 @@ module buffet_tile
       .slot_pending    (slot_pending[p]),
       .slot_go         (slot_go[p]),
       .slot_error      (slot_error[p]),
-      .slot_index      (slot_index[p])
+      .slot_index      (slot_index[p]),
+      .slot_expired    (slot_expired[p])
     );
 
     // Count requests a shrink accepted now must wait for
@@ -269,9 +273,13 @@ module buffet_tile
     .update_slot_go         (slot_go[2]),
     .update_slot_index      (slot_index[2]),
     .update_slot_error      (slot_error[2]),
-    .read_block             (port_block[1:0]),
+    .read_forward           (read_forward),
+    .read_forward_request   (read_forward_request),
     .update_block           (port_block[2])
   );
+
+  // Reads never wait for an update, which forwards its word instead
+  assign port_block[1:0] = '0;
 
   // Update data, captured ahead of the root gate
   clock_gate u_update_request_gate (
@@ -319,6 +327,10 @@ module buffet_tile
     .read_go         (slot_go[0]),
     .read_error      (slot_error[0]),
     .read_index      (slot_index[0]),
+    .forward         (read_forward[0]),
+    .forward_request (read_forward_request[0]),
+    .update_slot     (update_slot_data_q),
+    .update_request  (update_request_data_q),
     .entries         (entries),
     .read_data       (s_rd0_data),
     .read_data_valid (s_rd0_data_valid),
@@ -332,6 +344,10 @@ module buffet_tile
     .read_go         (slot_go[1]),
     .read_error      (slot_error[1]),
     .read_index      (slot_index[1]),
+    .forward         (read_forward[1]),
+    .forward_request (read_forward_request[1]),
+    .update_slot     (update_slot_data_q),
+    .update_request  (update_request_data_q),
     .entries         (entries),
     .read_data       (s_rd1_data),
     .read_data_valid (s_rd1_data_valid),
@@ -358,12 +374,12 @@ module buffet_tile
     .error_shrink   (x_error_shrink)
   );
 
-  // Pulse the offset error once per request
+  // Pulse the offset error once per request, judged on entering the check slot or expired while held there
   always_ff @(posedge root_clk) begin
     if (!reset_q) begin
       error_offset_q <= 1'b0;
     end else begin
-      error_offset_q <= |(port_advance & request_error);
+      error_offset_q <= |((port_advance & request_error) | slot_expired);
     end
   end
 

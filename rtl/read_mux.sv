@@ -12,6 +12,12 @@ module read_mux
   input  logic                              read_error,
   input  logic [OFFSET_BITS-1:0]            read_index,
 
+  // Update word forwarded in place of the entry
+  input  logic                              forward,
+  input  logic                              forward_request,
+  input  logic [WORD_BITS-1:0]              update_slot,
+  input  logic [WORD_BITS-1:0]              update_request,
+
   input  logic [ENTRIES-1:0][WORD_BITS-1:0] entries,
 
   output logic [WORD_BITS-1:0]              read_data,
@@ -33,6 +39,7 @@ module read_mux
   logic [GROUPS-1:0][WORD_BITS-1:0]      group_data;
   logic [GROUP_BITS-1:0]                 group_select_q;
   logic                                  stage_error_q;
+  logic [WORD_BITS-1:0]                  forward_word;
 
   logic                                  output_clk;
   logic [WORD_BITS-1:0]                  output_data_q;
@@ -63,8 +70,11 @@ module read_mux
     .gated_clk   (stage_clk)
   );
 
+  // Steer a forwarded word through group 0, which keeps it off the output register's path
+  assign forward_word = forward_request ? update_request : update_slot;
+
   always_ff @(posedge stage_clk) begin
-    group_select_q <= read_index[OFFSET_BITS-1:3];
+    group_select_q <= forward ? '0 : read_index[OFFSET_BITS-1:3];
     stage_error_q <= read_error;
   end
 
@@ -82,8 +92,14 @@ module read_mux
     end
 
     // Select within the group
-    always_ff @(posedge stage_clk) begin
-      data_q <= members[read_index[2:0]];
+    if (g == 0) begin : g_forward
+      always_ff @(posedge stage_clk) begin
+        data_q <= forward ? forward_word : members[read_index[2:0]];
+      end
+    end else begin : g_plain
+      always_ff @(posedge stage_clk) begin
+        data_q <= members[read_index[2:0]];
+      end
     end
 
     assign group_data[g] = data_q;

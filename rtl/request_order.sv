@@ -28,7 +28,9 @@ module request_order
   input  logic [OFFSET_BITS-1:0]      update_slot_index,
   input  logic                        update_slot_error,
 
-  output logic [1:0]                  read_block,
+  // Forwarded update word for a read leaving its slot, registered for the read's first mux stage
+  output logic [1:0]                  read_forward,
+  output logic [1:0]                  read_forward_request,
   output logic                        update_block
 );
 
@@ -51,6 +53,11 @@ module request_order
 
   logic [1:0][1:0]             read_deciding_count;
   logic [1:0][OFFSET_BITS-1:0] read_deciding_index;
+  logic [1:0]                  read_hit_first;
+  logic [1:0]                  read_hit_second;
+  logic                        forward_clk;
+  logic [1:0]                  read_forward_q;
+  logic [1:0]                  read_forward_request_q;
   logic [OFFSET_BITS-1:0]      update_first_index;
   logic                        update_first_error;
   logic [1:0][1:0]             update_deciding_count;
@@ -102,22 +109,42 @@ module request_order
   assign update_first_index = update_slot_pending ? update_slot_index : update_request_index;
   assign update_first_error = update_slot_pending ? update_slot_error : update_request_error;
 
-  // Hold a read behind an older update of its entry
+  // Match a read against the older waiting updates of its entry
+  // A count of 1 covers the oldest waiting update, 2 both. Offset errors stay out, because their index
+  // can wrap twice past the window.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       read_deciding_count[r] = read_slot_pending[r] ? read_older_slot[r] : read_older_request[r];
       read_deciding_index[r] = read_slot_pending[r] ? read_slot_index[r] : read_request_index[r];
-      read_block[r] = ((read_deciding_count[r] >= 2'd1) && !update_first_error
-                       && (update_first_index == read_deciding_index[r]))
-                    | ((read_deciding_count[r] >= 2'd2) && !update_request_error
-                       && (update_request_index == read_deciding_index[r]));
+      read_hit_first[r] = (read_deciding_count[r] >= 2'd1) && !update_first_error
+                          && (update_first_index == read_deciding_index[r]);
+      read_hit_second[r] = (read_deciding_count[r] >= 2'd2) && !update_request_error
+                           && (update_request_index == read_deciding_index[r]);
     end
   end
 
+  // Register the youngest match in every cycle a read may leave
+  // A read leaving in cycle c samples the entries at c + 1. The word of a match on the check slot, or on the
+  // request register with the slot empty, is then in the update slot register. A match on the second update
+  // leaves it in the request register, which takes no new update while the slot holds one.
+  clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      ((|read_request_pending) | (|read_slot_pending)),
+    .test_enable (test_enable),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    read_forward_q <= read_hit_first | read_hit_second;
+    read_forward_request_q <= read_hit_second;
+  end
+
+  assign read_forward = read_forward_q;
+  assign read_forward_request = read_forward_request_q;
+
   // Hold an update behind an older read of its entry that stays
   // Only a read queued behind a held read of its port is checked. The oldest waiting read
-  // stays only while its entry is unfilled, which holds the update too, or while an older
-  // update blocks it, and that update then comes first.
+  // stays only while its entry is unfilled, which holds the update too.
   always_comb begin
     update_deciding_index = update_slot_pending ? update_slot_index : update_request_index;
     update_block = 1'b0;

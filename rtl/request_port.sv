@@ -33,7 +33,8 @@ module request_port
   output logic                    slot_pending,
   output logic                    slot_go,
   output logic                    slot_error,
-  output logic [OFFSET_BITS-1:0]  slot_index
+  output logic [OFFSET_BITS-1:0]  slot_index,
+  output logic                    slot_expired
 );
 
   localparam logic [POINTER_BITS:0] SPAN = (POINTER_BITS + 1)'(2 * ENTRIES);
@@ -59,6 +60,8 @@ module request_port
   logic [OFFSET_BITS-1:0]  slot_index_q;
   logic [POINTER_BITS:0]   slot_distance;
   logic                    slot_filled;
+  logic [POINTER_BITS:0]   slot_reach;
+  logic                    slot_outside_q;
   logic                    ready_q;
   logic                    leave;
 
@@ -118,11 +121,20 @@ module request_port
                        : {1'b0, tail} + SPAN - {1'b0, slot_pointer_q};
   assign slot_filled = (slot_distance != '0) && (slot_distance <= DEPTH);
 
+  // Find a held request at or beyond the window in force
+  // The window changes only with the tile empty, so no word can reach such a request afterwards. The
+  // judgement is registered to keep the adder off the leave path. That is safe because the head cannot move
+  // before a word sent under the new window is filled and shrunk, several cycles after the window arrives.
+  assign slot_reach = ({1'b0, slot_pointer_q} >= {1'b0, head})
+                    ? {1'b0, slot_pointer_q} - {1'b0, head}
+                    : {1'b0, slot_pointer_q} + SPAN - {1'b0, head};
+
   // Decide which request leaves the slot
   assign slot_pending = slot_valid_q & !slot_go_q;
   assign request_pending = request_valid_q;
   assign advance = request_valid_q & !slot_pending;
-  assign leave = slot_pending ? (slot_filled & !block)
+  assign slot_expired = slot_pending & slot_outside_q;
+  assign leave = slot_pending ? ((slot_filled & !block) | slot_outside_q)
                : (request_valid_q & (request_error | (request_filled & !block)));
 
   // Check slot
@@ -137,9 +149,11 @@ module request_port
     if (!reset_released) begin
       slot_valid_q <= 1'b0;
       slot_go_q <= 1'b0;
+      slot_outside_q <= 1'b0;
       ready_q <= 1'b1;
     end else begin
       slot_go_q <= leave;
+      slot_outside_q <= slot_pending & !slot_filled & (slot_reach >= (POINTER_BITS + 1)'(window));
       if (!slot_pending) begin
         slot_valid_q <= request_valid_q;
       end
@@ -154,6 +168,8 @@ module request_port
       slot_pointer_q <= request_pointer;
       slot_index_q <= request_index;
       slot_error_q <= request_error;
+    end else if (slot_expired) begin
+      slot_error_q <= 1'b1;
     end
   end
 

@@ -2117,6 +2117,49 @@ module buffet_cluster_tb;
       wait_idle(t, limit);
   endtask
 
+  // Write a lower window to every tile while requests wait, then check how many reads of each tile still wait
+  // once it is in force, and whether a request has expired
+  task automatic lower_window_under_held(int size, int staying, bit expired);
+    bit [31:0] value;
+    register_read(12, value);
+    register_write(12, value);
+    for (int t = 0; t < TILES; t++)
+      register_write(t, size);
+    for (int t = 0; t < TILES; t++) begin
+      int start = cycle;
+      while (model.tiles[t].window_pending() && cycle - start < 2000)
+        register_read(t, value);
+      if (model.tiles[t].window_pending())
+        mismatch(cycle, $sformatf("window of tile %0d never came into force", t));
+    end
+    wait_cycles(10);
+    for (int t = 0; t < TILES; t++) begin
+      tile_model tile = model.tiles[t];
+      int waiting = tile.pending_reads[0].size() + tile.pending_reads[1].size();
+      if (waiting != staying)
+        mismatch(cycle, $sformatf("tile %0d holds %0d reads under a window of %0d, expected %0d", t, waiting, size,
+                                  staying));
+      if (tile.unresolved.size() > 0 && tile.unresolved[0].stranded != NEVER && !tile.unresolved[0].error)
+        mismatch(cycle, $sformatf("tile %0d update at offset %0d stays under a window of %0d", t,
+                                  tile.unresolved[0].offset, size));
+    end
+    register_read(12, value);
+    for (int t = 0; t < TILES; t++) begin
+      if (value[ERROR_OFFSET + t] != expired)
+        mismatch(cycle, $sformatf("ERROR bit %0d reads %0d under a window of %0d, expected %0d", ERROR_OFFSET + t,
+                                  value[ERROR_OFFSET + t], size, expired));
+    end
+    register_write(12, value);
+  endtask
+
+  // Put the full window back on every tile
+  task automatic restore_window();
+    for (int t = 0; t < TILES; t++)
+      register_write(t, ENTRIES);
+    for (int t = 0; t < TILES; t++)
+      wait_window(t);
+  endtask
+
   // Directed cases on the tile request pipeline, on every tile at once
   task automatic test_tile_cases();
     bit [31:0] value;
@@ -2320,8 +2363,9 @@ module buffet_cluster_tb;
     drain_all();
 
     // Held update, then reads of its entry around the cycle the fill lands (model-check M1).
-    // One beat into empty tiles makes its word 1 readable in cycle R = accepted + 6, and the update
-    // leaves slot 1 at the end of R + 1, so a read accepted from R - 3 to R + 1 returns in R + 5.
+    // One beat into empty tiles makes its word 1 readable in cycle R = accepted + 6. The update leaves
+    // its slot at the end of R + 1, and a read leaving its slot in that cycle takes the update's word from
+    // the update slot, so a read accepted from R - 3 to R returns in R + 4 and a later one 4 cycles after.
     $display("buffet_cluster_tb: cycle %0d held update, reads of its entry around the cycle it fills", cycle);
     for (int t = 0; t < TILES; t++)
       update_offset_at(t, (t == 6) ? 0 : 1, data + 64 + t);
@@ -2331,14 +2375,39 @@ module buffet_cluster_tb;
     fill_accept = model.tiles[0].beat_accepted[model.tiles[0].produced() - 1];
     for (int t = 0; t < 6; t++) begin
       int accept = fill_accept + 3 + t;
-      read_word_timed(t, 0, model.tiles[t].produced() - 1, accept, maximum(fill_accept + 11, accept + 4));
+      read_word_timed(t, 0, model.tiles[t].produced() - 1, accept, maximum(fill_accept + 10, accept + 4));
     end
 
-    // Word 0 is readable one cycle earlier, and a read of it with no update waits 4 cycles
+    // Word 0 is readable one cycle earlier, and a read of it takes 4 cycles with or without the update,
+    // which tile 6 reads on both ports in the cycle the update leaves
     read_word_timed(0, 1, model.tiles[0].produced() - 2, fill_accept + 2, fill_accept + 9);
-    read_word_timed(6, 1, model.tiles[6].produced() - 2, fill_accept + 5, fill_accept + 10);
+    read_word_timed(6, 0, model.tiles[6].produced() - 2, fill_accept + 5, fill_accept + 9);
+    read_word_timed(6, 1, model.tiles[6].produced() - 2, fill_accept + 5, fill_accept + 9);
     read_word_timed(7, 0, model.tiles[7].produced() - 2, fill_accept + 5, fill_accept + 9);
-    read_word_timed(7, 1, model.tiles[7].produced() - 1, fill_accept + 6, fill_accept + 11);
+    read_word_timed(7, 1, model.tiles[7].produced() - 1, fill_accept + 6, fill_accept + 10);
+    wait_all_idle();
+    drain_all();
+
+    // Update of a filled entry queued behind an update held for its fill, then a read of that entry on an
+    // idle port (model-check M2). The read takes the queued update's word from the request register and
+    // returns after 4 cycles, long before the held update's word arrives.
+    $display("buffet_cluster_tb: cycle %0d update queued behind a held update, read of its filled entry", cycle);
+    add_token(8'hff, 2);
+    wait_sent();
+    probe_all();
+    for (int t = 0; t < TILES; t++) begin
+      update_offset_at(t, 5, data + 80 + t);
+      update_offset_at(t, 1, data + 88 + t, 1);
+      read_word_timed(t, t % 2, model.tiles[t].head + 1, cycle + 5, cycle + 9);
+      read_word_timed(t, 1 - t % 2, model.tiles[t].head + 1, cycle + 6, cycle + 10);
+    end
+    wait_cycles(50);
+    add_token(8'hff, 4);
+    wait_all_idle();
+    for (int t = 0; t < TILES; t++) begin
+      read_offset_at(t, 0, 1);
+      read_offset_at(t, 1, 5);
+    end
     wait_all_idle();
     drain_all();
 
@@ -2574,6 +2643,50 @@ module buffet_cluster_tb;
       wait_all_idle();
       drain_all();
     end
+
+    // Read held at offset 21 of empty tiles, then a window of 16: the read leaves as an offset error and the
+    // tiles take a token of 32 words through the new window. An update held at the same offset is dropped.
+    $display("buffet_cluster_tb: cycle %0d window of 16 under a held read at offset 21", cycle);
+    for (int t = 0; t < TILES; t++) begin
+      read_offset_at(t, t % 2, 21);
+      if (t >= TILES / 2)
+        update_offset_at(t, 21, data + 48 + t);
+    end
+    wait_cycles(10);
+    lower_window_under_held(16, 0, 1);
+    add_token(8'hff, 16);
+    wait_sent();
+    drain_all();
+    restore_window();
+
+    // A read held at offset 0 with one at offset 9 queued behind it, then a window of 7. The queued read
+    // becomes an offset error as it moves up, once the held read has its word.
+    $display("buffet_cluster_tb: cycle %0d window of 7 under a held read at offset 0 and a queued one at 9", cycle);
+    for (int t = 0; t < TILES; t++) begin
+      read_offset_at(t, t % 2, 0);
+      read_offset_at(t, t % 2, 9);
+    end
+    wait_cycles(10);
+    lower_window_under_held(7, 2, 0);
+    add_token(8'hff, 4);
+    wait_sent();
+    drain_all();
+    register_read(12, value);
+    restore_window();
+
+    // The same with the order swapped: the held read at offset 9 expires in its check slot, and the queued
+    // read at offset 0 then waits for its word.
+    $display("buffet_cluster_tb: cycle %0d window of 7 under a held read at offset 9 and a queued one at 0", cycle);
+    for (int t = 0; t < TILES; t++) begin
+      read_offset_at(t, t % 2, 9);
+      read_offset_at(t, t % 2, 0);
+    end
+    wait_cycles(10);
+    lower_window_under_held(7, 1, 1);
+    add_token(8'hff, 4);
+    wait_sent();
+    drain_all();
+    restore_window();
 
     // Older read held while an update and a younger read wait for the same entry
     $display("buffet_cluster_tb: cycle %0d read, update and read of one unfilled entry", cycle);

@@ -84,6 +84,7 @@ package buffet_model;
     bit error;
     bit ambiguous;
     int error_event = -1;
+    int stranded = NEVER;
     int data_cycle = NEVER;
     int due = NEVER;
     bit clean;
@@ -97,6 +98,8 @@ package buffet_model;
     int physical;
     bit error;
     int error_event = -1;
+    int stranded = NEVER;
+    int expired_by = LONG_AGO;
     longint unsigned data;
     bit resolved;
     int leave_bound = NEVER;
@@ -303,6 +306,8 @@ package buffet_model;
 
     // Record a window write acknowledged in a span of cycles
     function void window_write(int value, int earliest, int latest);
+      if (value < window_active)
+        strand_requests(value, earliest);
       window_requested = value;
       window_written = latest;
       if (value == window_active)
@@ -319,6 +324,54 @@ package buffet_model;
       window_since = cycle;
       limit_cycle.push_back(cycle);
       limit_value.push_back(window_active);
+      expire_requests(cycle);
+    endfunction
+
+    // Note the waiting requests that a lower window may turn into offset errors
+    // The tile switches only once it is empty, so the head may still move on before then.
+    function void strand_requests(int value, int cycle);
+      for (int port = 0; port < 2; port++) begin
+        foreach (pending_reads[port][i]) begin
+          read_request request = pending_reads[port][i];
+          if (request.error || request.stranded != NEVER || request.word - head < value)
+            continue;
+          request.stranded = cycle;
+          request.error_event = offset_errors.size();
+          offset_errors.push_back('{cycle, NEVER});
+        end
+      end
+      foreach (unresolved[i]) begin
+        update_request update = unresolved[i];
+        if (update.error || update.stranded != NEVER || update.word - head < value)
+          continue;
+        update.stranded = cycle;
+        update.error_event = offset_errors.size();
+        offset_errors.push_back('{cycle, NEVER});
+      end
+    endfunction
+
+    // Turn every request still waiting at or beyond the window now in force into an offset error
+    function void expire_requests(int cycle);
+      for (int port = 0; port < 2; port++) begin
+        foreach (pending_reads[port][i]) begin
+          read_request request = pending_reads[port][i];
+          if (request.stranded != NEVER && !request.error && request.word - head >= window_active)
+            request.error = 1;
+        end
+      end
+      foreach (unresolved[i]) begin
+        update_request update = unresolved[i];
+        if (update.stranded == NEVER || update.error || update.word - head < window_active)
+          continue;
+        update.error = 1;
+        update.expired_by = cycle;
+        foreach (word_updates[update.word][j]) begin
+          if (word_updates[update.word][j] == update) begin
+            word_updates[update.word].delete(j);
+            break;
+          end
+        end
+      end
     endfunction
 
     // Append one word delivered to this tile
@@ -524,33 +577,11 @@ package buffet_model;
       return value;
     endfunction
 
-    // Check older updates of the same entry: 0 none pending, 1 pending with a bound, 2 unknown
-    function int update_blocking(read_request request, output int bound);
-      int state = 0;
-      bound = LONG_AGO;
-      foreach (update_log[i]) begin
-        update_request update = update_log[i];
-        if (update.accepted >= request.accepted)
-          break;
-        if (update.physical != request.physical)
-          continue;
-        if (!update.resolved)
-          return 2;
-        if (update.done_by > request.accepted) begin
-          state = 1;
-          bound = maximum(bound, update.done_by);
-        end
-      end
-      return state;
-    endfunction
-
     // Check returned read data
     function void data_valid(int port, int cycle, longint unsigned data);
       read_request request;
       int previous;
       bit port_clean;
-      int blocking;
-      int block_bound;
       int high_before;
       int waiting;
 
@@ -583,6 +614,12 @@ package buffet_model;
         count_held++;
       if (!port_clean)
         count_queued++;
+
+      // A read stranded by a lower window returns either its word or an offset error
+      if (request.stranded != NEVER && !request.error && data == 0)
+        request.error = 1;
+      else if (request.stranded != NEVER && !request.error)
+        offset_errors[request.error_event].earliest = NEVER;
       if (request.error)
         count_offset_errors++;
 
@@ -603,7 +640,7 @@ package buffet_model;
         if (data != 0)
           mismatch(cycle, $sformatf("tile %0d rd%0d offset %0d beyond window returned %016h", tile, port,
                                     request.offset, data));
-        if (port_clean && cycle != request.accepted + 4)
+        if (port_clean && request.stranded == NEVER && cycle != request.accepted + 4)
           mismatch(cycle, $sformatf("tile %0d rd%0d offset error returned after %0d cycles", tile, port,
                                     cycle - request.accepted));
         return;
@@ -627,10 +664,9 @@ package buffet_model;
                                   tile, port, request.word, request.offset, request.accepted, data,
                                   read_value(request)));
 
-      // Timing of a read with a free port and no older update pending
+      // Timing of a read with a free port, which an older update of its entry no longer delays
       high_before = readable_high[request.word];
-      blocking = update_blocking(request, block_bound);
-      if (port_clean && blocking == 0) begin
+      if (port_clean) begin
         request.clean = 1;
         if (cycle == request.accepted + 4) begin
           learn_high(request.word, request.accepted, cycle);
@@ -647,11 +683,9 @@ package buffet_model;
 
       // Bound a read that waited behind another request
       learn_high(request.word, cycle - 4, cycle);
-      if (high_before != NEVER && blocking != 2) begin
+      if (high_before != NEVER) begin
         int bound = maximum(request.accepted + 4, previous + 1);
         bound = maximum(bound, high_before + 4);
-        if (blocking == 1)
-          bound = maximum(bound, block_bound + 4);
         if (cycle > bound + 2)
           mismatch(cycle, $sformatf("tile %0d rd%0d word %0d returned in cycle %0d, due by %0d",
                                     tile, port, request.word, cycle, bound));
@@ -694,7 +728,8 @@ package buffet_model;
           break;
 
         // Leave cycle, exact when nothing waited, else bounded with a margin for ordering checks
-        if (last_update_done <= update.accepted && filled_at_accept && war <= update.accepted + 1) begin
+        if (last_update_done <= update.accepted && filled_at_accept && war <= update.accepted + 1
+            && update.expired_by == LONG_AGO) begin
           update.leave_bound = update.accepted + 1;
           update.done_by = update.accepted + 1;
         end
@@ -702,6 +737,7 @@ package buffet_model;
           int bound = maximum(update.accepted + 1, last_update_leave + 1);
           bound = maximum(bound, filled_by + 1);
           bound = maximum(bound, war);
+          bound = maximum(bound, update.expired_by);
           update.leave_bound = bound;
           update.done_by = bound + 3;
         end
@@ -709,6 +745,8 @@ package buffet_model;
         last_update_leave = update.leave_bound;
         if (update.error)
           offset_errors[update.error_event].latest = update.done_by + 1;
+        else if (update.stranded != NEVER)
+          offset_errors[update.error_event].earliest = NEVER;
         count_updates++;
         if (!filled_at_accept)
           count_held_updates++;
