@@ -1393,6 +1393,7 @@ module buffet_cluster_tb;
     int shrinks = 0;
     int past = 0;
     int timed = 0;
+    int expired = 0;
     for (int t = 0; t < TILES; t++) begin
       reads += model.tiles[t].count_reads;
       held += model.tiles[t].count_held;
@@ -1403,12 +1404,14 @@ module buffet_cluster_tb;
       shrinks += model.tiles[t].count_shrinks;
       past += model.tiles[t].count_past;
       timed += model.tiles[t].count_timed;
+      expired += model.tiles[t].count_expired;
     end
     $display("buffet_cluster_tb: checked %0d beats, %0d reads (%0d held, %0d behind a held request, %0d beyond the window)",
              beats_accepted, reads, held, queued, errors);
     $display("buffet_cluster_tb: checked %0d updates (%0d held), %0d shrinks (%0d past the occupancy), %0d fill latencies",
              updates, held_updates, shrinks, past, fill_count);
     $display("buffet_cluster_tb: checked %0d reads against their exact data cycle", timed);
+    $display("buffet_cluster_tb: checked %0d requests that a lower window turned into offset errors", expired);
   endtask
 
   // Print the reads that shared an entry with an older dropped update
@@ -1546,20 +1549,6 @@ module buffet_cluster_tb;
     register_read(14, value);
   endtask
 
-  // Wait until a tile holds no request, and tell whether it got there.
-  // A window that comes into force under a request held beyond it would never
-  // release that request, so a window is written only with none held.
-  task automatic wait_unheld(input int t, output bit unheld, input int limit = 3000);
-    int start = cycle;
-    tile_model tile = model.tiles[t];
-    unheld = 0;
-    while (cycle - start < limit && !unheld) begin
-      unheld = tile.pending_reads[0].size() == 0 && tile.pending_reads[1].size() == 0 && tile.unresolved.size() == 0;
-      if (!unheld)
-        wait_cycles(1);
-    end
-  endtask
-
   // Set the consumer mix of a random phase: balanced, held requests, then a sparse stream
   task automatic set_random_phase(int phase);
     case (phase)
@@ -1589,7 +1578,6 @@ module buffet_cluster_tb;
     int phase = 0;
     int window_tile[$];
     bit [31:0] value;
-    bit unheld;
 
     // Start random traffic on every port
     $display("buffet_cluster_tb: random: seed %0d", seed);
@@ -1629,13 +1617,8 @@ module buffet_cluster_tb;
           random_exclude[t] = 1;
           tile_mode[t] = MODE_DRAIN;
           window_tile.push_back(t);
-          wait_unheld(t, unheld);
-          if (unheld) begin
-            $display("buffet_cluster_tb: cycle %0d window of tile %0d set to %0d", cycle, t, size);
-            register_write(t, size);
-          end
-          else
-            $display("buffet_cluster_tb: cycle %0d tile %0d still waits for its data, window left alone", cycle, t);
+          $display("buffet_cluster_tb: cycle %0d window of tile %0d set to %0d", cycle, t, size);
+          register_write(t, size);
         end
       end
       else if (kind < 58)

@@ -174,6 +174,7 @@ package buffet_model;
     int count_shrinks;
     int count_past;
     int count_timed;
+    int count_expired;
     int count_dropped_shared;
 
     // Figures
@@ -365,6 +366,7 @@ package buffet_model;
           continue;
         update.error = 1;
         update.expired_by = cycle;
+        count_expired++;
         foreach (word_updates[update.word][j]) begin
           if (word_updates[update.word][j] == update) begin
             word_updates[update.word].delete(j);
@@ -620,6 +622,8 @@ package buffet_model;
         request.error = 1;
       else if (request.stranded != NEVER && !request.error)
         offset_errors[request.error_event].earliest = NEVER;
+      if (request.stranded != NEVER && request.error)
+        count_expired++;
       if (request.error)
         count_offset_errors++;
 
@@ -700,6 +704,10 @@ package buffet_model;
         bit filled_at_accept;
         int war = LONG_AGO;
         bit unknown = 0;
+
+        // Wait for a lower window's fate when it may expire the update
+        if (update.stranded != NEVER && !update.error && window_pending())
+          break;
 
         // Target filled
         if (update.error)
