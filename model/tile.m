@@ -118,25 +118,27 @@ begin
   return (update.check.valid ? 1 : 0) + (update.request.valid ? 1 : 0);
 end;
 
--- Older updates of the same entry still in a slot (RAW)
-function update_blocks_read(older: pending_count; p: pointer): boolean;
+-- Youngest older update of the same entry still in a slot (RAW), whose word the read takes
+function forward_position(older: pending_count; p: pointer): pending_count;
 var
   position: pending_count;
+  found: pending_count;
 begin
   assert older <= update_pending() "read counts more older updates than are pending";
   position := 0;
+  found := 0;
   if update.check.valid then
     if position < older & same_entry(update.check.pointer, p) then
-      return true;
+      found := 1;
     end;
     position := position + 1;
   end;
   if update.request.valid then
     if position < older & same_entry(update.request.pointer, p) then
-      return true;
+      found := 2;
     end;
   end;
-  return false;
+  return found;
 end;
 
 -- Older reads of the same entry left in a slot after this cycle (WAR)
@@ -355,6 +357,8 @@ var
   head_next: pointer;
   snapshot: pointer;
   read_leaves: array [read_port] of boolean;
+  forwarded: array [read_port] of boolean;
+  forward_data: array [read_port] of word;
   update_leaves: boolean;
   candidate: read_request;
   update_candidate: update_request;
@@ -387,17 +391,27 @@ begin
     end;
   end;
 
-  -- Check read candidates
+  -- Check read candidates and take the word of an older waiting update of their entry
   for m: read_port do
     read_leaves[m] := false;
+    forwarded[m] := false;
+    undefine forward_data[m];
     if reads[m].check.valid then
       candidate := reads[m].check;
     else
       candidate := reads[m].request;
     end;
     if candidate.valid then
-      if filled(candidate.pointer) & !update_blocks_read(candidate.updates, candidate.pointer) then
+      if filled(candidate.pointer) then
         read_leaves[m] := true;
+        switch forward_position(candidate.updates, candidate.pointer)
+        case 1:
+          forwarded[m] := true;
+          forward_data[m] := update.check.data;
+        case 2:
+          forwarded[m] := true;
+          forward_data[m] := update.request.data;
+        end;
       end;
     end;
   end;
@@ -528,8 +542,12 @@ begin
         else
           candidate := port.request;
         end;
-        -- Check the word it samples next cycle, after this cycle's writes
-        assert words[candidate.pointer % ENTRIES] = candidate.expected "read returned the wrong word";
+        -- Check the forwarded word, or the one it samples next cycle after this cycle's writes
+        if forwarded[m] then
+          assert forward_data[m] = candidate.expected "read returned the wrong forwarded word";
+        else
+          assert words[candidate.pointer % ENTRIES] = candidate.expected "read returned the wrong word";
+        end;
         undefine port.request;
         port.request.valid := false;
       elsif !port.check.valid & port.request.valid then
