@@ -58,7 +58,8 @@ described in the Buffet cluster specification, section Protocol model-check.
      - An update held for its fill and a read of the same entry accepted a cycle later were released together, and the
        read returned the fill word instead of the update.
      - serious
-     - A read leaves the check slot only when no older update of its entry is still in a slot.
+     - A read that leaves the check slot while an older update of its entry still waits takes that update's word, the
+       younger one's of two.
      - ``tile_cases`` (held update, then read), tile pipeline model
    * - R7
      - Lines retired only when their whole token had finished, so a token of 1,500 beats took all 1,024 line credits and
@@ -186,9 +187,9 @@ described in the Buffet cluster specification, section Protocol model-check.
        that the new window never lets the distributor fill, while it keeps the credits of every later shrink, so the
        tile stops until a core reset.
      - serious
-     - Windows are lowered only while the tile has no read or update waiting, as the Buffet cluster interface states in
-       section Where requests meet. The top cannot see held requests, so the hardware has no check.
-     - none, ``registers`` keeps to the rule
+     - A request held in its check slot at or beyond the window in force, counted from the head, leaves as an offset
+       error, as one waiting behind it does when it moves up. The tile stays live and the top's window rule is unchanged.
+     - ``tile_cases`` (window of 16 under a held read at offset 21, window of 7 under held and queued reads)
    * - C4
      - Tile reset path. Flat timing of run cluster-19 missed setup at SS by 36 ps from the north port's ``copy_rst_n``
        register, which drove the ``rst_n`` pin of all eight tiles across the 434 um strip, through about 240 ps of tile
@@ -214,15 +215,16 @@ described in the Buffet cluster specification, section Protocol model-check.
        lands finds the entry filled but waits one cycle for the update to be written, so its data comes 5 cycles after
        acceptance, over the 4-cycle bound.
      - minor
-     - None in hardware, because forwarding the update's word would need a stage that the read path has no room for. The
-       specification bounds at 4 cycles only a read accepted with no older update of its entry left in an update slot, and
-       such a read returns the updated word 4 cycles after that update leaves its check slot. The bench's read latency
-       figure counts only reads that meet the condition.
-     - ``tile_cases``, tile pipeline model with the latency claim
+     - The read no longer waits and takes the word of the waiting update. The choice is registered in the read's check
+       cycle, and the first mux stage loads the word from the update port's data registers in place of the entry, so the
+       read path keeps its 4 cycles. The bench's read latency figure counts every read of a filled entry on a port with
+       no earlier request held.
+     - ``tile_cases`` (4 cycles on both read ports), tile pipeline model with the forwarded word
    * - M2
      - With two entries, an update at offset 1 is held for its fill and an update at offset 0 waits behind it in the update
        port's request register. A read at offset 0 on an idle read port waits for both updates, until entry 1 is filled.
      - minor
-     - As M1. Updates of one port leave in order, so the read waits for the older update's fill and then returns the
-       younger update's word.
-     - ``tile_cases`` (update queued behind a held update), tile pipeline model with the latency claim
+     - As M1. The read takes the younger update's word from the update port's request register, which cannot take a new
+       update while the older one is held, and returns after 4 cycles.
+     - ``tile_cases`` (update queued behind a held update, read of its filled entry), tile pipeline model with the
+       forwarded word

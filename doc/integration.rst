@@ -474,7 +474,8 @@ items gives each miss with its figure. The items below bear on integration.
      - SIGNOFF PASS at both levels: the tile in run tile-12, the top in run cluster-19, setup +0.0095 ns at SS and
        hold +0.0073 ns at FF
    * - Read request to data
-     - a read can take longer than 4 cycles while an older update of its entry waits (open item
-       ``read_bound_pending_update``, Buffet cluster interface, section South ports)
+     - 4 cycles for every read of a filled entry on a port with no earlier request held, also while an older update of
+       the entry waits (Buffet cluster interface, section South ports)
    * - Window lowered under a held request
-     - a usage rule for the compute array with no hardware check (open item ``window_under_held_request``)
+     - the request leaves as an offset error and the tile stays live, so the compute array needs no rule for window
+       writes (Buffet cluster interface, section Where requests meet). No layout has this RTL yet

@@ -272,7 +272,7 @@ tile's south edge in the order read 0, read 1, update, shrink. The other pins li
      - out
      - 1
      - one-cycle pulse in each cycle in which a read or update with an offset at or beyond ``x_window`` moves into its
-       check slot
+       check slot, or a request held there expires under a lower ``x_window``
    * - ``s_rd0_*``, ``s_rd1_*``, ``s_up_*``, ``s_shrink_*``
      -
      -
@@ -347,10 +347,9 @@ specification defines in section The tile.
 
 A read on port K (0 or 1) returns one word on ``s_rdK_data`` with ``s_rdK_data_valid`` high for one cycle. Reads of one port
 return in the order they were accepted. A read of a filled entry returns in the fourth cycle after acceptance when no
-earlier request of its port is held and no older update of the same entry remains in an update slot after the acceptance
-cycle. A read of an entry not yet filled is held and returns 4 cycles after the cycle in which its entry becomes readable.
-A read that finds an older update of its entry still waiting returns the updated word 4 cycles after that update leaves
-its check slot. A read also waits for the earlier reads of its port.
+earlier request of its port is held. A read of an entry not yet filled is held and returns 4 cycles after the cycle in which
+its entry becomes readable. A read also waits for the earlier reads of its port, but never for an update. It returns the
+word of every update of its entry accepted before it, also of one that still waits to be written.
 
 An update writes its word into the entry at head + offset. It is held while the entry is not filled and while an older read
 of the entry waits. Reads accepted after it return its word.
@@ -361,7 +360,9 @@ accepts at most one more request after a request that has to wait.
 
 A read or update whose offset is at or beyond the window is not held for its entry but keeps the order of its port. Such a
 read returns data 0 behind the earlier reads of its port, and such an update is dropped. ``ERROR[16+T]`` is set. A dropped
-update orders nothing, so a later read of the same entry does not wait for it.
+update orders nothing, so a later read of the same entry does not wait for it. A request still waiting when a lower window
+comes into force, at or beyond that window counted from the head in force, ends the same way, whether it is held or waits
+behind a held request.
 
 A shrink frees the smaller of its count and the occupancy from the head, one cycle after acceptance. Shrink ready is high
 whenever the tile is out of reset, so one shrink is accepted per cycle. Freed entries go back to the distributor as
@@ -486,7 +487,7 @@ One L1 entry
      - the read returns the old word, every later read the new one
      - ``tile_cases``, ``random``
    * - update, then a read of its entry in a later cycle
-     - the read returns the update's word, also when the update is held, and waits for it
+     - the read returns the update's word, also while the update still waits
      - ``tile_cases``
    * - held read, then an update of its entry
      - the read returns the word from before the update, and the update waits until the read has left its slot
@@ -513,11 +514,10 @@ One L1 entry
      - held, written after the fill, so the update's word stays
      - ``tile_cases``
    * - update held for its fill, then a read of its entry accepted in the cycle the fill lands
-     - the read waits one cycle for the update and returns the update's word 5 cycles after acceptance
+     - the read returns the update's word 4 cycles after acceptance
      - ``tile_cases``
    * - update held for its fill, a younger update of another entry waiting behind it, then a read of that entry
-     - the read waits for both updates, until the older update's entry is filled, and returns the younger update's word
-       4 cycles after it leaves its check slot
+     - the read returns the younger update's word 4 cycles after acceptance, while both updates still wait
      - ``tile_cases``
    * - fill and update of one entry in one cycle
      - cannot happen, because an update waits for its fill and a waiting request's entry is never refilled
@@ -534,12 +534,10 @@ One L1 entry
    * - read or update offset at or beyond the window
      - ``x_error_offset`` pulses and ``ERROR[16+T]`` is set, the read returns 0 in its turn, the update is dropped
      - ``tile_cases``
-   * - window lowered below the offset of a held request
-     - the request stays held, and its port and the tile's credits stop until a core reset
-     - none
-
-Lower a tile's window only while its compute array has no read or update waiting. A held request keeps the credits of every
-later shrink, so once the window no longer reaches its entry nothing can fill it.
+   * - window lowered below the offset of a held request, or of one waiting behind it
+     - once the window is in force, the request leaves as an offset error (data 0 for a read, no write for an update,
+       ``ERROR[16+T]`` set), and the tile goes on taking, freeing and crediting words
+     - ``tile_cases``
 
 One bank pair
 ~~~~~~~~~~~~~

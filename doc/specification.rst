@@ -174,8 +174,8 @@ Each of the request ports ``rd0``, ``rd1`` and ``up`` has a request register (sl
 acceptance the request register captures the offset, the update data and a snapshot of the head in force. The snapshot
 includes every shrink accepted in an earlier cycle and excludes a shrink accepted in the same cycle. In the next cycle the
 pointer p = snapshot + offset is formed and checked. With E = ``ENTRIES``, the entry is filled when 1 <= (tail - p) mod 2E
-<= E. A filled request goes on at once. A request that is not filled, or that an ordering rule holds, stays in slot 1 with
-its pointer and is checked again in every cycle. Requests of one port leave in the order they were accepted.
+<= E. A filled request goes on at once. A request that is not filled, or an update that the ordering rule holds, stays in
+slot 1 with its pointer and is checked again in every cycle. Requests of one port leave in the order they were accepted.
 
 Ready is registered. It is low exactly while a request stays in slot 1, from the cycle after the check that kept it there,
 so at most one more request waits in slot 0. Ready rises in the cycle after the held request leaves, even if slot 0 is still
@@ -184,14 +184,14 @@ leaves, so a read waiting behind a held read returns its data one cycle after th
 
 Three rules order reads and updates of one physical entry:
 
-* A read leaves slot 1 only when no older update of the entry is in slot 0 or slot 1, counting an update that leaves slot 1
-  in the same cycle (read after write).
+* A read never waits for an update. When it leaves slot 1 while an older update of the entry is still in slot 0 or slot 1,
+  counting an update that leaves slot 1 in the same cycle, it returns that update's word, and of two such updates the
+  younger one's (read after write).
 * An update leaves slot 1 only when no older read of the entry stays in a read slot after that cycle (write after read).
 * Of a read and an update accepted in the same cycle, the read is the older, so it returns the old word.
 
 The write-after-read rule needs a check only against a read that waits in slot 0 behind a held read of its port. The oldest
-waiting read of a port stays in its slot only while its entry is unfilled, which holds the update too, or while an older
-update holds it, and that update is then written first.
+waiting read of a port stays in its slot only while its entry is unfilled, which holds the update too.
 
 A read that leaves slot 1 at the end of cycle k samples the array in cycle k+1 through the first mux level, which is
 registered, passes the second mux level into the output register at the end of cycle k+2, and is on the port in cycle k+3.
@@ -203,7 +203,9 @@ outstanding in the tile, and a requester learns of the change through the regist
 cycle cannot be seen at the ports. It is not held by its own check, but it moves into
 slot 1 in order behind the earlier requests of its port. Such a read returns data 0 in its turn among the reads of its port,
 and such an update is dropped. ``x_error_offset`` pulses once in each cycle in which such a request moves into its slot, so
-a read and an update that move in together give one pulse.
+a read and an update that move in together give one pulse. A request held in slot 1 for its fill whose pointer lies at or
+beyond the window in force, counted from the head, leaves as an offset error in the same way, two cycles after the window
+reaches the tile.
 
 A dropped update orders nothing, so no read waits for it. The read-after-write check knows a dropped update by its error
 flag and not by its entry, because the tile forms a request's entry as the head entry plus the offset, wrapped once. When
@@ -213,8 +215,9 @@ entry can meet a waiting dropped update of its entry. Take the update's head sna
 ``ENTRIES`` - 1 for the window W in force. A read checked while the update waits was accepted no earlier, so its pointer p is
 at least h, and it is filled only while p lies below the tail. Every shrink accepted from the update's cycle on holds its
 credits until the update has left slot 1, so the tail stays at or below h + W while the update waits. Then p + 1 <= h + u
-<= p + ``ENTRIES`` - 1, and p and h + u name different entries. This holds while the window stays constant, which the usage
-rule for windows gives.
+<= p + ``ENTRIES`` - 1, and p and h + u name different entries. This holds while the window does not rise above u during
+the wait. A raised window can bring such a read to the update's own entry, and the error flag then keeps the read from
+taking the dropped word.
 
 The testbench watches for such a read in every run, and reports one as a mismatch when ``ENTRIES`` is a power of two. Its
 case for other sizes in ``tile_cases`` meets the read with a dropped update held behind another update, and at 24 and 40
@@ -379,21 +382,21 @@ Read pipeline
    * - 4
      - data and data valid on the port
 
-The limit of 4 cycles, with no spare, holds for a read of a filled entry accepted while no earlier request of its port is
-held, provided no older update of the same entry remains in an update slot after the acceptance cycle. The bench's
-``read_latency`` figure is measured over the reads that meet this condition.
+The limit of 4 cycles, with no spare, holds for every read of a filled entry accepted while no earlier request of its port
+is held. The bench's ``read_latency`` figure is measured over all such reads.
 
-A read of a filled entry that finds an older update of the entry still waiting returns its data 4 cycles after the cycle in
-which that update leaves its check slot, and it always returns the updated word. This happens in two ways, both found by
-the model-check:
+A read takes the word of an older update of its entry that still waits in the update port, which forwards the word in
+place of the entry. In the cycle in which the read leaves slot 1, ``request_order`` compares its entry with the waiting
+updates that its count of older updates covers (a count of 1 covers the oldest, 2 covers both) and registers the youngest
+match. Offset errors take no part in the compare. In the next cycle the first mux stage loads the forwarded word into the
+register of group 0 and selects group 0 for the second level, so the output register's path is unchanged. The word is in the
+update slot's data register when the matching update was in slot 1, or in slot 0 with slot 1 empty, since it moves up in
+that cycle. Otherwise it is in the request register, which cannot take a new update while slot 1 holds one. A forwarded
+update is never dropped afterwards. Its entry is filled and cannot be refilled before the update is written, because later
+shrinks hold their credits, and a request expires under a lower window only while its entry is unfilled.
 
-* An update accepted before its entry's fill word arrives is held. A read of that entry accepted in the cycle the fill lands
-  finds the entry filled but waits one cycle for the update, so its data comes in cycle 5.
-* An update held for its fill keeps a younger update of another entry waiting in slot 0 behind it. A read of the younger
-  update's entry, on an idle read port, waits for both updates, which lasts until the older update's entry is filled.
-
-A held read returns its data 4 cycles after the cycle in which its entry became readable, or later if it also waits for an
-older update of the entry or for an earlier read of its port.
+A held read returns its data 4 cycles after the cycle in which its entry became readable, or later if it waits for an
+earlier read of its port.
 
 Burst queueing
 ~~~~~~~~~~~~~~
@@ -834,7 +837,7 @@ whole line in one step), the limit of one allocation per cycle, protocol errors 
 ports. The producer in it obeys its credits.
 
 The tile pipeline model follows the tile cycle by cycle with an L1 of two entries, the window check, both slots of each port,
-the read and update order, shrinks and the credit hold, and only the stalls and bypasses stated here. It leaves out the mux
+the read and update order with the word a read takes from a waiting update, shrinks and the credit hold, and only the stalls and bypasses stated here. It leaves out the mux
 stages and the output register, reset, clock gating, wake and busy, ``x_occupancy``, offset errors, window changes (the
 window is always two), and the distributor beyond its credit counter (a word is sent whenever a credit is held). Update
 versions count modulo 2, so a read that misses exactly two updates of its entry would pass.
@@ -852,14 +855,16 @@ versions count modulo 2, so a read that misses exactly two updates of its entry 
        for a channel, read-ahead channels within their bound, and everything draining (a liveness property)
      - no error, 2,505,438 states, 16,318,718 rules fired, 170 s on two threads and 253 s on one
    * - Tile pipeline
-     - every read returns the word that the stream and the update order give, no fill beyond the window, no entry refilled
-       while a request points to it, no request accepted into a full slot, credits that add up to the window, and no held
-       request that can stay forever (a drain phase with the producer always offering a word)
-     - no error, 824,673 states, 8,976,607 rules fired, 64 s on two threads and 122 s on one
+     - every read returns the word that the stream and the update order give, forwarded or from the L1, no fill beyond
+       the window, no entry refilled while a request points to it, no request accepted into a full slot, credits that add
+       up to the window, and no held request that can stay forever (a drain phase with the producer always offering a
+       word)
+     - no error, 635,177 states, 6,484,722 rules fired, 44 s on two threads
 
 Each model was also seen to fail. Twelve planted faults, among them a missing read-after-write check, pointers without a
 wrap bit, no credit hold, a stale head snapshot and a window applied as soon as the L1 is empty, were each caught. Lines
-retired only with their whole token were caught by the liveness property alone.
+retired only with their whole token were caught by the liveness property alone. In the tile model with forwarding, a read
+that takes the older of two waiting updates' word and a read that ignores a waiting update each fail within a second.
 
 Decisions
 ~~~~~~~~~
@@ -871,6 +876,8 @@ The protocol rests on these decisions, some of which the tile model needed befor
 * First-in-line tokens always get a channel, and at most two channels read ahead for second-in-line tokens.
 * A read of the line written in the previous cycle, by a channel with an empty buffer, goes ahead of older channels.
 * A request keeps the pointer formed from its head snapshot, and a held request is rechecked by that pointer.
+* A read never waits for an update. It takes the word of the youngest older update of its entry that still waits in the
+  update port.
 * The head snapshot takes the head's next value, because a shrink accepted in the previous cycle moves the head register
   only at the end of the acceptance cycle.
 * A request in slot 0 is checked at once when slot 1 is empty. When the request in slot 1 leaves, the request in slot 0
@@ -882,13 +889,17 @@ The protocol rests on these decisions, some of which the tile model needed befor
   when those numbers are equal, and groups are released in order. Merging groups whose numbers differ deadlocks the tile.
 * The oldest waiting request needs no held credit, because the tail can always reach its snapshot plus the window, and at a
   fixed window no request waits forever.
-* A window takes effect only when the tile's credit counter equals the window in force.
+* A window takes effect only when the tile's credit counter equals the window in force. A request then held in slot 1 at or
+  beyond the new window leaves as an offset error, since no credit can bring its word, so no request waits forever across a
+  window change either.
 
 Findings
 ~~~~~~~~
 
 Both models pass on the design as specified. Runs of the tile model with an added claim, that a filled read on a port
-with nothing held leaves slot 1 at once, found that a read of a filled entry can take more than 4 cycles while an older
-update of the same entry is still in an update slot. Section Read pipeline gives both cases and
-settles the bound, and the bench run ``tile_cases`` covers them. Reads with an offset at or beyond the window keep the order
-of their port and return behind its earlier reads, which the tile model does not cover and ``tile_cases`` does.
+with nothing held leaves slot 1 at once, found two cases in which a read of a filled entry waited for an older update of its
+entry: an update held for its fill and leaving in the read's check cycle (one cycle late), and an update of a filled entry
+queued behind an update held for another entry (as long as that fill takes). Reads now take the waiting update's word, as
+section Read pipeline describes, the tile model checks the forwarded word, and the bench run ``tile_cases`` has both cases
+at exactly 4 cycles. Reads with an offset at or beyond the window keep the order of their port and return behind its earlier
+reads, and requests held under a lowered window expire, which the tile model does not cover and ``tile_cases`` does.

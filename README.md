@@ -38,8 +38,7 @@ Flat timing fails at SS: setup -0.036 ns in func and mbist, from the north port'
 `root_enable_q` of tiles 1, 7 and 6, and hold at FF by 0.6 ps, from tile 5's credit count into the top's credit
 return register. The sign-off times each tile by its Liberty view, which leaves out the tile's own derating and is
 written for sharp edges at the ports, so at `rst_n` it is about 50 ps more optimistic than the flat netlist
-(runs/cluster_eco.rst, section Flat timing against the tile's views). This miss stands in `signoff/pending`,
-beside the two open items of the tile's function (the read bound and held requests).
+(runs/cluster_eco.rst, section Flat timing against the tile's views). This miss stands in `signoff/pending`.
 
 The view-writing stage now times each port's arcs on the level's derated netlist and parasitics, over the edges at
 the clock and data pins and the load, in place of `write_timing_model`'s arcs (runs/boundary_views.rst). On
@@ -74,9 +73,11 @@ run to placement only (run cluster-20, runs/cluster_scan_chains.rst), and has no
 
 The RTL was frozen at commit 29dbadf, the last RTL change then (the tile's `x_window` register, from the
 setup miss of run tile-11). From there on an RTL change needs a reason from a report, a review or a
-failing test. Two have been made since, each with its row in doc/design_review.rst: the reset into each tile passes
-through a copy register in the top and a register at the tile's pin (row C4, from cluster-19's flat timing miss), and
-the scan ports of the top were widened from 2 to 11 chains (row C5, for the shift time of cluster-19's single chain).
+failing test. Three have been made since, each with its row in doc/design_review.rst: the reset into each tile passes
+through a copy register in the top and a register at the tile's pin (row C4, from cluster-19's flat timing miss), the
+scan ports of the top were widened from 2 to 11 chains (row C5, for the shift time of cluster-19's single chain), and
+the tile forwards a waiting update's word to a read and expires a request held beyond a lowered window (rows M1, M2
+and C3, from failing cases of the testbench). No layout has the third change yet.
 The tile keeps its die of the freeze, 48.33 x 94.5 um (4,567 um2, the locked goal), with a core of 46.17 x 92.34 um
 sized for the synthesized cell area then, 2,468.6 um2 at 57.9%.
 
@@ -105,10 +106,10 @@ sized for the synthesized cell area then, 2,468.6 um2 at 57.9%.
 | flat timing across the two levels | at least 0 | setup -0.036 ns at SS, hold -0.001 ns at FF (func and mbist); shift met | own check, flat timing, cluster-19 and tile-14 | cd3a113 |
 | tile views against flat timing, ten worst tile pins | within a few ps | within 2.5 ps at setup SS, 1 ps at hold FF | own check, flat timing, cluster-19 with tile-12's views of the new stage | eeb8619 |
 
-The read bound of 4 cycles holds for a read of a filled entry when no earlier request of its port is
-held and no older update of the same entry still waits in an update slot. The model-check found the
-two cases where such an update makes a read wait longer (specification, section Model-check). The
-requirements state the bound without that condition, so it is listed as a miss in `signoff/pending`.
+The read bound of 4 cycles holds for every read of a filled entry when no earlier request of its port is
+held. A read takes the word of an older update of its entry that still waits, so the two cases that the
+model-check found (design review rows M1 and M2) now return in 4 cycles. A window lowered under a held
+request turns that request into an offset error, so the tile stays live (row C3).
 
 The mutants run of both levels passes its limits. The tile's sign-off also runs the tile's own testbench
 (`tb/buffet_tile_tb.sv`), which drives the tile's pins and offers words without `x_wake` to see the root gate close
