@@ -2427,15 +2427,18 @@ module buffet_cluster_tb;
 
     // Six groups of waiting credits, each shrink behind one more held or queued request.
     // A group that lets its credits go early refills an entry that a queued request still points to.
-    for (int order = 0; order < 2; order++) begin
+    // The held requests share one entry, except in order 2, where the held update's entry fills six
+    // cycles ahead, so the groups of its shrinks fold while the reads still hold them.
+    for (int order = 0; order < 3; order++) begin
       $display("buffet_cluster_tb: cycle %0d six groups of waiting credits, order %0d", cycle, order);
       add_token(8'hff, 8);
       wait_sent();
       probe_all();
       for (int t = 0; t < TILES; t++) begin
         for (int step = 0; step < 6; step++) begin
-          int kind = (order == 0) ? step / 2 : 2 - step / 2;
-          int offset = (step % 2 == 0) ? far - step : 0;
+          int kind = (order == 1) ? 2 - step / 2 : step / 2;
+          int nearer = (order == 2 && kind == 2) ? 6 : 0;
+          int offset = (step % 2 == 0) ? far - step - nearer : 0;
           if (kind == 2)
             update_offset_at(t, offset, data + 64 * order + step, step);
           else
