@@ -2532,6 +2532,31 @@ module buffet_cluster_tb;
     wait_all_idle();
     drain_all();
 
+    // Update held behind a queued read of its entry, then a shrink that frees the entry. The update waits with
+    // its pointer behind the head, which is no reason to expire it, so it leaves with no offset error.
+    $display("buffet_cluster_tb: cycle %0d update held past the head behind a queued read", cycle);
+    register_read(12, value);
+    register_write(12, value);
+    add_token(8'hff, 2);
+    wait_sent();
+    probe_all();
+    for (int t = 0; t < TILES; t++) begin
+      read_offset_at(t, 0, 6);
+      read_offset_at(t, 0, 0);
+      update_offset_at(t, 0, data + 40 + t, 2);
+      shrink_tile(t, 1, 3);
+    end
+    wait_cycles(20);
+    add_token(8'hff, 4);
+    wait_all_idle();
+    wait_cycles(20);
+    register_read(12, value);
+    for (int t = 0; t < TILES; t++) begin
+      if (value[ERROR_OFFSET + t])
+        mismatch(cycle, $sformatf("ERROR bit %0d set by an update held past the head", ERROR_OFFSET + t));
+    end
+    drain_all();
+
     // Shrink past the occupancy, then a shrink of zero
     $display("buffet_cluster_tb: cycle %0d shrink past the occupancy", cycle);
     add_token(8'hff, 3);
