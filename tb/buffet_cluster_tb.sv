@@ -2414,10 +2414,12 @@ module buffet_cluster_tb;
     wait_sent();
     wait_cycles(60);
 
-    // Check the second port returned while the first still waits for its held read
+    // Check the second port returned and the update left while the first port still waits for its held read
     for (int t = 0; t < TILES; t++) begin
       if (model.tiles[t].pending_reads[1].size() != 0)
         mismatch(cycle, $sformatf("tile %0d rd1 read still waits, so the update waited for a younger read", t));
+      if (!update_ready[t])
+        mismatch(cycle, $sformatf("tile %0d up not ready, so the update waited for a younger read", t));
       if (model.tiles[t].pending_reads[0].size() != 2)
         mismatch(cycle, $sformatf("tile %0d rd0 holds %0d reads, expected 2", t, model.tiles[t].pending_reads[0].size()));
     end
@@ -2656,10 +2658,17 @@ module buffet_cluster_tb;
     end
 
     // Read held at offset 21 of empty tiles, then a window of 16: the read leaves as an offset error and the
-    // tiles take a token of 32 words through the new window. An update held at the same offset is dropped.
-    $display("buffet_cluster_tb: cycle %0d window of 16 under a held read at offset 21", cycle);
+    // tiles take a token of 32 words through the new window. A read held on the other port at offset 16, exactly
+    // at the new window, and an update held at offset 21 leave the same way. The head is first brought to
+    // 2 x ENTRIES - 14, an even value at which both pointers wrap below it.
+    add_token(8'hff, ((2 * ENTRIES - 14 - model.tiles[0].head % (2 * ENTRIES)) + 2 * ENTRIES) % (2 * ENTRIES) / 2);
+    wait_sent();
+    drain_all();
+    $display("buffet_cluster_tb: cycle %0d window of 16 under held reads at offsets 21 and 16, head %0d", cycle,
+             model.tiles[0].head % (2 * ENTRIES));
     for (int t = 0; t < TILES; t++) begin
       read_offset_at(t, t % 2, 21);
+      read_offset_at(t, 1 - t % 2, 16);
       if (t >= TILES / 2)
         update_offset_at(t, 21, data + 48 + t);
     end
