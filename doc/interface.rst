@@ -349,7 +349,7 @@ A read on port K (0 or 1) returns one word on ``s_rdK_data`` with ``s_rdK_data_v
 return in the order they were accepted. A read of a filled entry returns in the fourth cycle after acceptance when no
 earlier request of its port is held. A read of an entry not yet filled is held and returns 4 cycles after the cycle in which
 its entry becomes readable. A read also waits for the earlier reads of its port, but never for an update. It returns the
-word of every update of its entry accepted before it, also of one that still waits to be written.
+word of the last update of its entry accepted before it, also while that update still waits to be written.
 
 An update writes its word into the entry at head + offset. It is held while the entry is not filled and while an older read
 of the entry waits. Reads accepted after it return its word.

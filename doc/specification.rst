@@ -207,8 +207,8 @@ a read and an update that move in together give one pulse. A request held in slo
 beyond the window in force, counted from the head, leaves as an offset error in the same way, two cycles after the window
 reaches the tile.
 
-A dropped update orders nothing, so no read waits for it. The read-after-write check knows a dropped update by its error
-flag and not by its entry, because the tile forms a request's entry as the head entry plus the offset, wrapped once. When
+A dropped update orders nothing, so no read takes its word. The read-after-write compare knows a dropped update by its
+error flag and not by its entry, because the tile forms a request's entry as the head entry plus the offset, wrapped once. When
 ``ENTRIES`` is not a power of two, an offset at or beyond ``ENTRIES`` wraps onto an entry that a read of a filled word can
 use (at 24 entries, offset 24 names the head entry). When ``ENTRIES`` is a power of two, as at 32, no read of a filled
 entry can meet a waiting dropped update of its entry. Take the update's head snapshot h and offset u, with W <= u <=

@@ -93,11 +93,11 @@ sized for the synthesized cell area then, 2,468.6 um2 at 57.9%.
 | placed cells, eight tiles and the top | about 191,000 | tile 22,797 routed (signoff placed_cells); top 49,167 instances routed (signoff placed_cells), 10,482 of them named as hold buffers | tile-12, cluster-19 | cd3a113 |
 | `ENTRIES` | 24 to 40 | 32 | runs/entries_sizing.rst | 64bca8f |
 | fill at the north port to readable | at most 8 cycles | 6 | bench, all runs | 4a887d8 |
-| read request to data | at most 4 cycles | 4 (see below) | bench, all runs | 4a887d8 |
+| read request to data | at most 4 cycles | 4 (see below) | bench, all runs | 671ee29 |
 | beats accepted per cycle at full load | at least 0.99 | 1.00 | bench, workload | 4a887d8 |
 | reads per cycle, slowest tile, full load | at least 1.98 | 2.00 | bench, workload | 4a887d8 |
-| lines and branches covered | 90% | 100% and 100% at both levels | coverage | 29dbadf |
-| mutants caught, all and control | 85% and 70% | top 96.7% and 95%, tile 100% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only lock,design,bench,coverage,mutants` at each level | eb654b7 |
+| lines and branches covered | 90% | 100% and 100% at both levels | coverage | 671ee29 |
+| mutants caught, all and control | 85% and 70% | top 96.7% and 100%, tile 96.7% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only lock,design,bench,coverage,mutants` at each level | 671ee29 |
 | tile utilization at RTL freeze | 58% | 57.9% synthesized, 71.9% routed | tile-12 | bfefbd1 |
 | SLVT share of cells | at most 32% | tile 3.6%, top 7.3%, block 4.3% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 99.4% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
@@ -115,13 +115,16 @@ The mutants run of both levels passes its limits. The tile's sign-off also runs 
 (`tb/buffet_tile_tb.sv`), which drives the tile's pins and offers words without `x_wake` to see the root gate close
 after three quiet cycles and stay open while a request is held (specification, section The tile). It catches
 `|slot_pending` stuck at 1 in the tile's `busy` term, which no run of the top's testbench sees, so at the tile the
-mutants reach 100% of all and of control, against 100% and 95% by the top's testbench alone, which is what binds at a
-release. At the top the same mutant changes no output, because the distributor raises `x_wake` before every word,
-so no testbench of the top can catch it. The mutants check proves that in some runs and in others stops the proof at
-its time limit and lists the mutant as a survivor (96.7% of all and 95% of control at commit eb654b7). The top's other
-survivor, `update_first_error` stuck at 0 in `request_order`, cannot change the ports at 32 entries either
-(specification, section The tile). The testbench's case for it runs at 24 and 40 entries with `make entries-bench`,
-where every run passes and the mutant fails `tile_cases` (runs/entries_bench.rst).
+mutants reach 96.7% of all and 100% of control, against 96.7% and 95% by the top's testbench alone, which is what
+binds at a release. At the top the same mutant changes no output, because the distributor raises `x_wake` before
+every word, so no testbench of the top can catch it, and the mutants check proves it. The tile's one survivor sticks
+bit 2 of rd1's slot distance at 1 where the tail has wrapped below the pointer. That changes only a distance of
+exactly `ENTRIES`, which a held read never reaches, because a read stays in its check slot only while its entry is
+unfilled and leaves at a distance of 1. The top's one survivor inverts the fresh-line flag of channel 6 in the
+distributor. The figures are those of commit 671ee29. The mutant that sticks `update_first_error` at 0 in
+`request_order` cannot change the ports at 32 entries (specification, section The tile). The testbench's case for it
+runs at 24 and 40 entries with `make entries-bench`, where every run passes, and at 24 entries the mutant fails
+`tile_cases`, because a read then takes the dropped update's word (runs/entries_bench.rst).
 
 ## Repository
 
