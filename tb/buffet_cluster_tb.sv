@@ -1427,6 +1427,7 @@ module buffet_cluster_tb;
     int shrinks = 0;
     int past = 0;
     int timed = 0;
+    int expired = 0;
     for (int t = 0; t < TILES; t++) begin
       reads += model.tiles[t].count_reads;
       held += model.tiles[t].count_held;
@@ -1437,12 +1438,14 @@ module buffet_cluster_tb;
       shrinks += model.tiles[t].count_shrinks;
       past += model.tiles[t].count_past;
       timed += model.tiles[t].count_timed;
+      expired += model.tiles[t].count_expired;
     end
     $display("buffet_cluster_tb: checked %0d beats, %0d reads (%0d held, %0d behind a held request, %0d beyond the window)",
              beats_accepted, reads, held, queued, errors);
     $display("buffet_cluster_tb: checked %0d updates (%0d held), %0d shrinks (%0d past the occupancy), %0d fill latencies",
              updates, held_updates, shrinks, past, fill_count);
     $display("buffet_cluster_tb: checked %0d reads against their exact data cycle", timed);
+    $display("buffet_cluster_tb: checked %0d requests that a lower window turned into offset errors", expired);
   endtask
 
   // Print the reads that shared an entry with an older dropped update
@@ -1636,20 +1639,6 @@ module buffet_cluster_tb;
     register_read(14, value);
   endtask
 
-  // Wait until a tile holds no request, and tell whether it got there.
-  // A window that comes into force under a request held beyond it would never
-  // release that request, so a window is written only with none held.
-  task automatic wait_unheld(input int t, output bit unheld, input int limit = 3000);
-    int start = cycle;
-    tile_model tile = model.tiles[t];
-    unheld = 0;
-    while (cycle - start < limit && !unheld) begin
-      unheld = tile.pending_reads[0].size() == 0 && tile.pending_reads[1].size() == 0 && tile.unresolved.size() == 0;
-      if (!unheld)
-        wait_cycles(1);
-    end
-  endtask
-
   // Set the consumer mix of a random phase: balanced, held requests, then a sparse stream
   task automatic set_random_phase(int phase);
     case (phase)
@@ -1679,7 +1668,6 @@ module buffet_cluster_tb;
     int phase = 0;
     int window_tile[$];
     bit [31:0] value;
-    bit unheld;
 
     // Start random traffic on every port
     $display("buffet_cluster_tb: random: seed %0d", seed);
@@ -1719,13 +1707,8 @@ module buffet_cluster_tb;
           random_exclude[t] = 1;
           tile_mode[t] = MODE_DRAIN;
           window_tile.push_back(t);
-          wait_unheld(t, unheld);
-          if (unheld) begin
-            $display("buffet_cluster_tb: cycle %0d window of tile %0d set to %0d", cycle, t, size);
-            register_write(t, size);
-          end
-          else
-            $display("buffet_cluster_tb: cycle %0d tile %0d still waits for its data, window left alone", cycle, t);
+          $display("buffet_cluster_tb: cycle %0d window of tile %0d set to %0d", cycle, t, size);
+          register_write(t, size);
         end
       end
       else if (kind < 58)
@@ -2207,6 +2190,49 @@ module buffet_cluster_tb;
       wait_idle(t, limit);
   endtask
 
+  // Write a lower window to every tile while requests wait, then check how many reads of each tile still wait
+  // once it is in force, and whether a request has expired
+  task automatic lower_window_under_held(int size, int staying, bit expired);
+    bit [31:0] value;
+    register_read(12, value);
+    register_write(12, value);
+    for (int t = 0; t < TILES; t++)
+      register_write(t, size);
+    for (int t = 0; t < TILES; t++) begin
+      int start = cycle;
+      while (model.tiles[t].window_pending() && cycle - start < 2000)
+        register_read(t, value);
+      if (model.tiles[t].window_pending())
+        mismatch(cycle, $sformatf("window of tile %0d never came into force", t));
+    end
+    wait_cycles(10);
+    for (int t = 0; t < TILES; t++) begin
+      tile_model tile = model.tiles[t];
+      int waiting = tile.pending_reads[0].size() + tile.pending_reads[1].size();
+      if (waiting != staying)
+        mismatch(cycle, $sformatf("tile %0d holds %0d reads under a window of %0d, expected %0d", t, waiting, size,
+                                  staying));
+      if (tile.unresolved.size() > 0 && tile.unresolved[0].stranded != NEVER && !tile.unresolved[0].error)
+        mismatch(cycle, $sformatf("tile %0d update at offset %0d stays under a window of %0d", t,
+                                  tile.unresolved[0].offset, size));
+    end
+    register_read(12, value);
+    for (int t = 0; t < TILES; t++) begin
+      if (value[ERROR_OFFSET + t] != expired)
+        mismatch(cycle, $sformatf("ERROR bit %0d reads %0d under a window of %0d, expected %0d", ERROR_OFFSET + t,
+                                  value[ERROR_OFFSET + t], size, expired));
+    end
+    register_write(12, value);
+  endtask
+
+  // Put the full window back on every tile
+  task automatic restore_window();
+    for (int t = 0; t < TILES; t++)
+      register_write(t, ENTRIES);
+    for (int t = 0; t < TILES; t++)
+      wait_window(t);
+  endtask
+
   // Directed cases on the tile request pipeline, on every tile at once
   task automatic test_tile_cases();
     bit [31:0] value;
@@ -2410,8 +2436,9 @@ module buffet_cluster_tb;
     drain_all();
 
     // Held update, then reads of its entry around the cycle the fill lands (model-check M1).
-    // One beat into empty tiles makes its word 1 readable in cycle R = accepted + 6, and the update
-    // leaves slot 1 at the end of R + 1, so a read accepted from R - 3 to R + 1 returns in R + 5.
+    // One beat into empty tiles makes its word 1 readable in cycle R = accepted + 6. The update leaves
+    // its slot at the end of R + 1, and a read leaving its slot in that cycle takes the update's word from
+    // the update slot, so a read accepted from R - 3 to R returns in R + 4 and a later one 4 cycles after.
     $display("buffet_cluster_tb: cycle %0d held update, reads of its entry around the cycle it fills", cycle);
     for (int t = 0; t < TILES; t++)
       update_offset_at(t, (t == 6) ? 0 : 1, data + 64 + t);
@@ -2421,14 +2448,39 @@ module buffet_cluster_tb;
     fill_accept = model.tiles[0].beat_accepted[model.tiles[0].produced() - 1];
     for (int t = 0; t < 6; t++) begin
       int accept = fill_accept + 3 + t;
-      read_word_timed(t, 0, model.tiles[t].produced() - 1, accept, maximum(fill_accept + 11, accept + 4));
+      read_word_timed(t, 0, model.tiles[t].produced() - 1, accept, maximum(fill_accept + 10, accept + 4));
     end
 
-    // Word 0 is readable one cycle earlier, and a read of it with no update waits 4 cycles
+    // Word 0 is readable one cycle earlier, and a read of it takes 4 cycles with or without the update,
+    // which tile 6 reads on both ports in the cycle the update leaves
     read_word_timed(0, 1, model.tiles[0].produced() - 2, fill_accept + 2, fill_accept + 9);
-    read_word_timed(6, 1, model.tiles[6].produced() - 2, fill_accept + 5, fill_accept + 10);
+    read_word_timed(6, 0, model.tiles[6].produced() - 2, fill_accept + 5, fill_accept + 9);
+    read_word_timed(6, 1, model.tiles[6].produced() - 2, fill_accept + 5, fill_accept + 9);
     read_word_timed(7, 0, model.tiles[7].produced() - 2, fill_accept + 5, fill_accept + 9);
-    read_word_timed(7, 1, model.tiles[7].produced() - 1, fill_accept + 6, fill_accept + 11);
+    read_word_timed(7, 1, model.tiles[7].produced() - 1, fill_accept + 6, fill_accept + 10);
+    wait_all_idle();
+    drain_all();
+
+    // Update of a filled entry queued behind an update held for its fill, then a read of that entry on an
+    // idle port (model-check M2). The read takes the queued update's word from the request register and
+    // returns after 4 cycles, long before the held update's word arrives.
+    $display("buffet_cluster_tb: cycle %0d update queued behind a held update, read of its filled entry", cycle);
+    add_token(8'hff, 2);
+    wait_sent();
+    probe_all();
+    for (int t = 0; t < TILES; t++) begin
+      update_offset_at(t, 5, data + 80 + t);
+      update_offset_at(t, 1, data + 88 + t, 1);
+      read_word_timed(t, t % 2, model.tiles[t].head + 1, cycle + 5, cycle + 9);
+      read_word_timed(t, 1 - t % 2, model.tiles[t].head + 1, cycle + 6, cycle + 10);
+    end
+    wait_cycles(50);
+    add_token(8'hff, 4);
+    wait_all_idle();
+    for (int t = 0; t < TILES; t++) begin
+      read_offset_at(t, 0, 1);
+      read_offset_at(t, 1, 5);
+    end
     wait_all_idle();
     drain_all();
 
@@ -2452,10 +2504,12 @@ module buffet_cluster_tb;
     wait_sent();
     wait_cycles(60);
 
-    // Check the second port returned while the first still waits for its held read
+    // Check the second port returned and the update left while the first port still waits for its held read
     for (int t = 0; t < TILES; t++) begin
       if (model.tiles[t].pending_reads[1].size() != 0)
         mismatch(cycle, $sformatf("tile %0d rd1 read still waits, so the update waited for a younger read", t));
+      if (!update_ready[t])
+        mismatch(cycle, $sformatf("tile %0d up not ready, so the update waited for a younger read", t));
       if (model.tiles[t].pending_reads[0].size() != 2)
         mismatch(cycle, $sformatf("tile %0d rd0 holds %0d reads, expected 2", t, model.tiles[t].pending_reads[0].size()));
     end
@@ -2465,15 +2519,18 @@ module buffet_cluster_tb;
 
     // Six groups of waiting credits, each shrink behind one more held or queued request.
     // A group that lets its credits go early refills an entry that a queued request still points to.
-    for (int order = 0; order < 2; order++) begin
+    // The held requests share one entry, except in order 2, where the held update's entry fills six
+    // cycles ahead, so the groups of its shrinks fold while the reads still hold them.
+    for (int order = 0; order < 3; order++) begin
       $display("buffet_cluster_tb: cycle %0d six groups of waiting credits, order %0d", cycle, order);
       add_token(8'hff, 8);
       wait_sent();
       probe_all();
       for (int t = 0; t < TILES; t++) begin
         for (int step = 0; step < 6; step++) begin
-          int kind = (order == 0) ? step / 2 : 2 - step / 2;
-          int offset = (step % 2 == 0) ? far - step : 0;
+          int kind = (order == 1) ? 2 - step / 2 : step / 2;
+          int nearer = (order == 2 && kind == 2) ? 6 : 0;
+          int offset = (step % 2 == 0) ? far - step - nearer : 0;
           if (kind == 2)
             update_offset_at(t, offset, data + 64 * order + step, step);
           else
@@ -2565,6 +2622,31 @@ module buffet_cluster_tb;
     for (int t = 1; t < TILES; t += 2)
       read_offset_at(t, 1, 0);
     wait_all_idle();
+    drain_all();
+
+    // Update held behind a queued read of its entry, then a shrink that frees the entry. The update waits with
+    // its pointer behind the head, which is no reason to expire it, so it leaves with no offset error.
+    $display("buffet_cluster_tb: cycle %0d update held past the head behind a queued read", cycle);
+    register_read(12, value);
+    register_write(12, value);
+    add_token(8'hff, 2);
+    wait_sent();
+    probe_all();
+    for (int t = 0; t < TILES; t++) begin
+      read_offset_at(t, 0, 6);
+      read_offset_at(t, 0, 0);
+      update_offset_at(t, 0, data + 40 + t, 2);
+      shrink_tile(t, 1, 3);
+    end
+    wait_cycles(20);
+    add_token(8'hff, 4);
+    wait_all_idle();
+    wait_cycles(20);
+    register_read(12, value);
+    for (int t = 0; t < TILES; t++) begin
+      if (value[ERROR_OFFSET + t])
+        mismatch(cycle, $sformatf("ERROR bit %0d set by an update held past the head", ERROR_OFFSET + t));
+    end
     drain_all();
 
     // Shrink past the occupancy, then a shrink of zero
@@ -2664,6 +2746,57 @@ module buffet_cluster_tb;
       wait_all_idle();
       drain_all();
     end
+
+    // Read held at offset 21 of empty tiles, then a window of 16: the read leaves as an offset error and the
+    // tiles take a token of 32 words through the new window. A read held on the other port at offset 16, exactly
+    // at the new window, and an update held at offset 21 leave the same way. The head is first brought to
+    // 2 x ENTRIES - 14, an even value at which both pointers wrap below it.
+    add_token(8'hff, ((2 * ENTRIES - 14 - model.tiles[0].head % (2 * ENTRIES)) + 2 * ENTRIES) % (2 * ENTRIES) / 2);
+    wait_sent();
+    drain_all();
+    $display("buffet_cluster_tb: cycle %0d window of 16 under held reads at offsets 21 and 16, head %0d", cycle,
+             model.tiles[0].head % (2 * ENTRIES));
+    for (int t = 0; t < TILES; t++) begin
+      read_offset_at(t, t % 2, 21);
+      read_offset_at(t, 1 - t % 2, 16);
+      if (t >= TILES / 2)
+        update_offset_at(t, 21, data + 48 + t);
+    end
+    wait_cycles(10);
+    lower_window_under_held(16, 0, 1);
+    add_token(8'hff, 16);
+    wait_sent();
+    drain_all();
+    restore_window();
+
+    // A read held at offset 0 with one at offset 9 queued behind it, then a window of 7. The queued read
+    // becomes an offset error as it moves up, once the held read has its word.
+    $display("buffet_cluster_tb: cycle %0d window of 7 under a held read at offset 0 and a queued one at 9", cycle);
+    for (int t = 0; t < TILES; t++) begin
+      read_offset_at(t, t % 2, 0);
+      read_offset_at(t, t % 2, 9);
+    end
+    wait_cycles(10);
+    lower_window_under_held(7, 2, 0);
+    add_token(8'hff, 4);
+    wait_sent();
+    drain_all();
+    register_read(12, value);
+    restore_window();
+
+    // The same with the order swapped: the held read at offset 9 expires in its check slot, and the queued
+    // read at offset 0 then waits for its word.
+    $display("buffet_cluster_tb: cycle %0d window of 7 under a held read at offset 9 and a queued one at 0", cycle);
+    for (int t = 0; t < TILES; t++) begin
+      read_offset_at(t, t % 2, 9);
+      read_offset_at(t, t % 2, 0);
+    end
+    wait_cycles(10);
+    lower_window_under_held(7, 1, 1);
+    add_token(8'hff, 4);
+    wait_sent();
+    drain_all();
+    restore_window();
 
     // Older read held while an update and a younger read wait for the same entry
     $display("buffet_cluster_tb: cycle %0d read, update and read of one unfilled entry", cycle);

@@ -84,6 +84,7 @@ package buffet_model;
     bit error;
     bit ambiguous;
     int error_event = -1;
+    int stranded = NEVER;
     int data_cycle = NEVER;
     int due = NEVER;
     bit clean;
@@ -97,6 +98,8 @@ package buffet_model;
     int physical;
     bit error;
     int error_event = -1;
+    int stranded = NEVER;
+    int expired_by = LONG_AGO;
     longint unsigned data;
     bit resolved;
     int leave_bound = NEVER;
@@ -171,12 +174,12 @@ package buffet_model;
     int count_shrinks;
     int count_past;
     int count_timed;
+    int count_expired;
     int count_dropped_shared;
 
     // Figures
     int read_latency_worst;
     read_request held_clean_reads[$];
-    read_request waited_reads[$];
     int exact_words[$];
     int measured_word[$];
     int measured_accept[$];
@@ -229,7 +232,6 @@ package buffet_model;
       measured_accept.delete();
       measured_isolated.delete();
       held_clean_reads.delete();
-      waited_reads.delete();
       exact_words.delete();
     endfunction
 
@@ -305,6 +307,8 @@ package buffet_model;
 
     // Record a window write acknowledged in a span of cycles
     function void window_write(int value, int earliest, int latest);
+      if (value < window_active)
+        strand_requests(value, earliest);
       window_requested = value;
       window_written = latest;
       if (value == window_active)
@@ -321,6 +325,55 @@ package buffet_model;
       window_since = cycle;
       limit_cycle.push_back(cycle);
       limit_value.push_back(window_active);
+      expire_requests(cycle);
+    endfunction
+
+    // Note the waiting requests that a lower window may turn into offset errors
+    // The tile switches only once it is empty, so the head may still move on before then.
+    function void strand_requests(int value, int cycle);
+      for (int port = 0; port < 2; port++) begin
+        foreach (pending_reads[port][i]) begin
+          read_request request = pending_reads[port][i];
+          if (request.error || request.stranded != NEVER || request.word - head < value)
+            continue;
+          request.stranded = cycle;
+          request.error_event = offset_errors.size();
+          offset_errors.push_back('{cycle, NEVER});
+        end
+      end
+      foreach (unresolved[i]) begin
+        update_request update = unresolved[i];
+        if (update.error || update.stranded != NEVER || update.word - head < value)
+          continue;
+        update.stranded = cycle;
+        update.error_event = offset_errors.size();
+        offset_errors.push_back('{cycle, NEVER});
+      end
+    endfunction
+
+    // Turn every request still waiting at or beyond the window now in force into an offset error
+    function void expire_requests(int cycle);
+      for (int port = 0; port < 2; port++) begin
+        foreach (pending_reads[port][i]) begin
+          read_request request = pending_reads[port][i];
+          if (request.stranded != NEVER && !request.error && request.word - head >= window_active)
+            request.error = 1;
+        end
+      end
+      foreach (unresolved[i]) begin
+        update_request update = unresolved[i];
+        if (update.stranded == NEVER || update.error || update.word - head < window_active)
+          continue;
+        update.error = 1;
+        update.expired_by = cycle;
+        count_expired++;
+        foreach (word_updates[update.word][j]) begin
+          if (word_updates[update.word][j] == update) begin
+            word_updates[update.word].delete(j);
+            break;
+          end
+        end
+      end
     endfunction
 
     // Append one word delivered to this tile
@@ -526,33 +579,11 @@ package buffet_model;
       return value;
     endfunction
 
-    // Check older updates of the same entry: 0 none pending, 1 pending with a bound, 2 unknown
-    function int update_blocking(read_request request, output int bound);
-      int state = 0;
-      bound = LONG_AGO;
-      foreach (update_log[i]) begin
-        update_request update = update_log[i];
-        if (update.accepted >= request.accepted)
-          break;
-        if (update.physical != request.physical)
-          continue;
-        if (!update.resolved)
-          return 2;
-        if (update.done_by > request.accepted) begin
-          state = 1;
-          bound = maximum(bound, update.done_by);
-        end
-      end
-      return state;
-    endfunction
-
     // Check returned read data
     function void data_valid(int port, int cycle, longint unsigned data);
       read_request request;
       int previous;
       bit port_clean;
-      int blocking;
-      int block_bound;
       int high_before;
       int waiting;
 
@@ -585,6 +616,14 @@ package buffet_model;
         count_held++;
       if (!port_clean)
         count_queued++;
+
+      // A read stranded by a lower window returns either its word or an offset error
+      if (request.stranded != NEVER && !request.error && data == 0)
+        request.error = 1;
+      else if (request.stranded != NEVER && !request.error)
+        offset_errors[request.error_event].earliest = NEVER;
+      if (request.stranded != NEVER && request.error)
+        count_expired++;
       if (request.error)
         count_offset_errors++;
 
@@ -605,7 +644,7 @@ package buffet_model;
         if (data != 0)
           mismatch(cycle, $sformatf("tile %0d rd%0d offset %0d beyond window returned %016h", tile, port,
                                     request.offset, data));
-        if (port_clean && cycle != request.accepted + 4)
+        if (port_clean && request.stranded == NEVER && cycle != request.accepted + 4)
           mismatch(cycle, $sformatf("tile %0d rd%0d offset error returned after %0d cycles", tile, port,
                                     cycle - request.accepted));
         return;
@@ -629,10 +668,9 @@ package buffet_model;
                                   tile, port, request.word, request.offset, request.accepted, data,
                                   read_value(request)));
 
-      // Timing of a read with a free port and no older update pending
+      // Timing of a read with a free port, which an older update of its entry no longer delays
       high_before = readable_high[request.word];
-      blocking = update_blocking(request, block_bound);
-      if (port_clean && blocking == 0) begin
+      if (port_clean) begin
         request.clean = 1;
         if (cycle == request.accepted + 4) begin
           learn_high(request.word, request.accepted, cycle);
@@ -649,13 +687,9 @@ package buffet_model;
 
       // Bound a read that waited behind another request
       learn_high(request.word, cycle - 4, cycle);
-      if (port_clean)
-        waited_reads.push_back(request);
-      if (high_before != NEVER && blocking != 2) begin
+      if (high_before != NEVER) begin
         int bound = maximum(request.accepted + 4, previous + 1);
         bound = maximum(bound, high_before + 4);
-        if (blocking == 1)
-          bound = maximum(bound, block_bound + 4);
         if (cycle > bound + 2)
           mismatch(cycle, $sformatf("tile %0d rd%0d word %0d returned in cycle %0d, due by %0d",
                                     tile, port, request.word, cycle, bound));
@@ -670,6 +704,10 @@ package buffet_model;
         bit filled_at_accept;
         int war = LONG_AGO;
         bit unknown = 0;
+
+        // Wait for a lower window's fate when it may expire the update
+        if (update.stranded != NEVER && !update.error && window_pending())
+          break;
 
         // Target filled
         if (update.error)
@@ -698,7 +736,8 @@ package buffet_model;
           break;
 
         // Leave cycle, exact when nothing waited, else bounded with a margin for ordering checks
-        if (last_update_done <= update.accepted && filled_at_accept && war <= update.accepted + 1) begin
+        if (last_update_done <= update.accepted && filled_at_accept && war <= update.accepted + 1
+            && update.expired_by == LONG_AGO) begin
           update.leave_bound = update.accepted + 1;
           update.done_by = update.accepted + 1;
         end
@@ -706,6 +745,7 @@ package buffet_model;
           int bound = maximum(update.accepted + 1, last_update_leave + 1);
           bound = maximum(bound, filled_by + 1);
           bound = maximum(bound, war);
+          bound = maximum(bound, update.expired_by);
           update.leave_bound = bound;
           update.done_by = bound + 3;
         end
@@ -713,6 +753,8 @@ package buffet_model;
         last_update_leave = update.leave_bound;
         if (update.error)
           offset_errors[update.error_event].latest = update.done_by + 1;
+        else if (update.stranded != NEVER)
+          offset_errors[update.error_event].earliest = NEVER;
         count_updates++;
         if (!filled_at_accept)
           count_held_updates++;
@@ -915,23 +957,10 @@ package buffet_model;
         end
       end
       held_clean_reads.delete();
-      worst = maximum(worst, waited_read_latency());
       read_latency_worst = worst;
       return worst;
     endfunction
 
-    // Worst latency of reads on a free port that found their entry filled but an older update of it pending
-    // The bound of 4 cycles carries no condition on updates, so these reads count for the figure.
-    function int waited_read_latency();
-      int worst = -1;
-      foreach (waited_reads[i]) begin
-        read_request request = waited_reads[i];
-        if (readable_high[request.word] <= request.accepted)
-          worst = maximum(worst, request.data_cycle - request.accepted);
-      end
-      waited_reads.delete();
-      return worst;
-    endfunction
 
     // Count reads that left slot 1 while an older dropped update of their entry may still have waited
     // The tile forms a request's entry as the head entry plus the offset, wrapped once, so an offset at or

@@ -40,8 +40,7 @@ Flat timing fails at SS: setup -0.036 ns in func and mbist, from the north port'
 `root_enable_q` of tiles 1, 7 and 6, and hold at FF by 0.6 ps, from tile 5's credit count into the top's credit
 return register. The sign-off times each tile by its Liberty view, which leaves out the tile's own derating and is
 written for sharp edges at the ports, so at `rst_n` it is about 50 ps more optimistic than the flat netlist
-(runs/cluster_eco.rst, section Flat timing against the tile's views). This miss stands in `signoff/pending`,
-beside the two open items of the tile's function (the read bound and held requests).
+(runs/cluster_eco.rst, section Flat timing against the tile's views). This miss stands in `signoff/pending`.
 
 The view-writing stage now times each port's arcs on the level's derated netlist and parasitics, over the edges at
 the clock and data pins and the load, in place of `write_timing_model`'s arcs (runs/boundary_views.rst). On
@@ -78,9 +77,11 @@ run to placement only (run cluster-20, runs/cluster_scan_chains.rst), and has no
 
 The RTL was frozen at commit 29dbadf, the last RTL change then (the tile's `x_window` register, from the
 setup miss of run tile-11). From there on an RTL change needs a reason from a report, a review or a
-failing test. Two have been made since, each with its row in doc/design_review.rst: the reset into each tile passes
-through a copy register in the top and a register at the tile's pin (row C4, from cluster-19's flat timing miss), and
-the scan ports of the top were widened from 2 to 11 chains (row C5, for the shift time of cluster-19's single chain).
+failing test. Three have been made since, each with its row in doc/design_review.rst: the reset into each tile passes
+through a copy register in the top and a register at the tile's pin (row C4, from cluster-19's flat timing miss), the
+scan ports of the top were widened from 2 to 11 chains (row C5, for the shift time of cluster-19's single chain), and
+the tile forwards a waiting update's word to a read and expires a request held beyond a lowered window (rows M1, M2
+and C3, from failing cases of the testbench). No layout has the third change yet.
 The tile keeps its die of the freeze, 48.33 x 94.5 um (4,567 um2, the locked goal), with a core of 46.17 x 92.34 um
 sized for the synthesized cell area then, 2,468.6 um2 at 57.9%.
 
@@ -96,11 +97,11 @@ sized for the synthesized cell area then, 2,468.6 um2 at 57.9%.
 | placed cells, eight tiles and the top | about 191,000 | tile 22,797 routed (signoff placed_cells); top 49,167 instances routed (signoff placed_cells), 10,482 of them named as hold buffers | tile-12, cluster-19 | cd3a113 |
 | `ENTRIES` | 24 to 40 | 32 | runs/entries_sizing.rst | 64bca8f |
 | fill at the north port to readable | at most 8 cycles | 6 | bench, all runs | 4a887d8 |
-| read request to data | at most 4 cycles | 623, misses (4 in the workload run, see below) | bench, random seed 1 | ba1e943 |
+| read request to data | at most 4 cycles | 4 | bench, all runs | 671ee29 |
 | beats accepted per cycle at full load | at least 0.99 | 0.500 with one-beat tokens, misses (0.9736 with 2 to 8 beats, 1.000 with 16 beats) | bench, workload | ba1e943 |
 | reads per cycle, slowest tile, full load | at least 1.98 | 1.000 with one-beat tokens, misses (1.9468 with 2 to 8 beats, 2.000 with 16 beats) | bench, workload | ba1e943 |
-| lines and branches covered | 90% | 100% and 100% at both levels | coverage | 29dbadf |
-| mutants caught, all and control | 85% and 70% | top 96.7% and 95%, tile 100% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only lock,design,bench,coverage,mutants` at each level | eb654b7 |
+| lines and branches covered | 90% | 100% and 100% at both levels | coverage | 671ee29 |
+| mutants caught, all and control | 85% and 70% | top 96.7% and 100%, tile 96.7% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only lock,design,bench,coverage,mutants` at each level | 671ee29 |
 | tile utilization at RTL freeze | 58% | 57.9% synthesized, 71.9% routed | tile-12 | bfefbd1 |
 | SLVT share of cells | at most 32% | tile 3.6%, top 7.3%, block 4.3% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 99.4% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
@@ -109,29 +110,31 @@ sized for the synthesized cell area then, 2,468.6 um2 at 57.9%.
 | flat timing across the two levels | at least 0 | setup -0.036 ns at SS, hold -0.001 ns at FF (func and mbist); shift met | own check, flat timing, cluster-19 and tile-14 | cd3a113 |
 | tile views against flat timing, ten worst tile pins | within a few ps | within 2.5 ps at setup SS, 1 ps at hold FF | own check, flat timing, cluster-19 with tile-12's views of the new stage | eeb8619 |
 
-The read figure takes every read of a filled entry accepted while no earlier request of its port is held. Such a read
-also waits for an older update of its entry that is still in an update slot (Buffet cluster specification, section
-Read pipeline). It returns one cycle late when that update waited for its own fill, and it waits as long as another
-entry's fill takes when the update is queued behind an update held for that fill, which in run random seed 1 took 623
-cycles.
+The read figure takes every read of a filled entry accepted while no earlier request of its port is held, and the
+bound holds for each: a read takes the word of an older update of its entry that still waits, so the two cases that
+the model-check found (design review rows M1 and M2) return in 4 cycles. A window lowered under a held request turns
+that request into an offset error, so the tile stays live (row C3).
 
 The full-load rates are the worst of the workload run's three loads, with tokens of 16 beats, of one beat and of 2 to
 8 beats, alternating between masks 0x0F and 0xF0. The 16-beat load is measured over 4,000 cycles, the other two over
 12,000 cycles after 2,000 of warm-up. Tokens waiting in the token table get a channel at most every second cycle
-(Buffet cluster specification, section Distribution), so one-beat tokens are accepted at 0.500 beats per cycle. The
-read bound and both rates are listed as misses in `signoff/pending`.
+(Buffet cluster specification, section Distribution), so one-beat tokens are accepted at 0.500 beats per cycle. Both
+rates are listed as misses in `signoff/pending`.
 
 The mutants run of both levels passes its limits. The tile's sign-off also runs the tile's own testbench
 (`tb/buffet_tile_tb.sv`), which drives the tile's pins and offers words without `x_wake` to see the root gate close
 after three quiet cycles and stay open while a request is held (specification, section The tile). It catches
 `|slot_pending` stuck at 1 in the tile's `busy` term, which no run of the top's testbench sees, so at the tile the
-mutants reach 100% of all and of control, against 100% and 95% by the top's testbench alone, which is what binds at a
-release. At the top the same mutant changes no output, because the distributor raises `x_wake` before every word,
-so no testbench of the top can catch it. The mutants check proves that in some runs and in others stops the proof at
-its time limit and lists the mutant as a survivor (96.7% of all and 95% of control at commit eb654b7). The top's other
-survivor, `update_first_error` stuck at 0 in `request_order`, cannot change the ports at 32 entries either
-(specification, section The tile). The testbench's case for it runs at 24 and 40 entries with `make entries-bench`,
-where every run passes and the mutant fails `tile_cases` (runs/entries_bench.rst).
+mutants reach 96.7% of all and 100% of control, against 96.7% and 95% by the top's testbench alone, which is what
+binds at a release. At the top the same mutant changes no output, because the distributor raises `x_wake` before
+every word, so no testbench of the top can catch it, and the mutants check proves it. The tile's one survivor sticks
+bit 2 of rd1's slot distance at 1 where the tail has wrapped below the pointer. That changes only a distance of
+exactly `ENTRIES`, which a held read never reaches, because a read stays in its check slot only while its entry is
+unfilled and leaves at a distance of 1. The top's one survivor inverts the fresh-line flag of channel 6 in the
+distributor. The figures are those of commit 671ee29. The mutant that sticks `update_first_error` at 0 in
+`request_order` cannot change the ports at 32 entries (specification, section The tile). The testbench's case for it
+runs at 24 and 40 entries with `make entries-bench`, where every run passes, and at 24 entries the mutant fails
+`tile_cases`, because a read then takes the dropped update's word (runs/entries_bench.rst).
 
 ## Repository
 
