@@ -295,7 +295,7 @@ proc delay_loads { net loads name } {
 # top's own tree is about 350 ps deep, so the top's registers are the side that is delayed (by about
 # 185 ps in ten buffers).
 set offsets [tile_offsets]
-for { set step 0 } { $step < 20 } { incr step } {
+for { set step 0 } { $step < 40 } { incr step } {
   puts [format "tile registers after the top's mean by %.1f ps slow, %.1f ps fast" \
     [expr {[dict get $offsets slow] * 1e12}] [expr {[dict get $offsets fast] * 1e12}]]
   if { [dict get $offsets slow] > 0 } {
@@ -329,7 +329,7 @@ proc ungated_leaf_nets { net } {
     set master [[$inst getMaster] getName]
     if { [$iterm isOutputSignal] } {
       set driver $inst
-    } elseif { [string match BUF* $master] } {
+    } elseif { [string match BUF* $master] && [[$inst findITerm Y] getNet] != "NULL" } {
       set found [concat $found [ungated_leaf_nets [[$inst findITerm Y] getNet]]]
     } elseif { [regexp {^(ICG|SDF|DFF)} $master] } {
       set leaf 1

@@ -89,6 +89,44 @@ for { set pass 0 } { $pass < 20 } { incr pass } {
   }
   estimate_parasitics -placement
 }
+
+# Spread the delay chain at the clk pin away from it
+# Legalization packed the chain's BUFx12 within 5 um of the pin in the outer rows, where every stage, switching at
+# the full clock rate, drew on the same rail segments and strap: run tile-17 read 0.402% of static drop on VDD
+# against 0.4%, at delaybuf_41_clk. Each buffer now starts one step further along a diagonal that begins 16 rows
+# inside the core, four sites across and four rows per step, and the legalizer places it from there.
+set block [ord::get_db_block]
+set chain {}
+set net [[$block findBTerm clk] getNet]
+while { 1 } {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if { [string match delaybuf_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] == "A" } {
+      set next [$iterm getInst]
+    }
+  }
+  if { $next == "" } {
+    break
+  }
+  lappend chain $next
+  set net [[$next findITerm Y] getNet]
+}
+set site [[lindex [$block getRows] 0] getSite]
+set core [$block getCoreArea]
+set pin [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+set step_x [expr {$pin_x < ([$core xMin] + [$core xMax]) / 2 ? 4 * [$site getWidth] : -4 * [$site getWidth]}]
+set step_y [expr {$pin_y > ([$core yMin] + [$core yMax]) / 2 ? -4 * [$site getHeight] : 4 * [$site getHeight]}]
+set start_y [expr {$pin_y > ([$core yMin] + [$core yMax]) / 2 ? [$core yMax] - 16 * [$site getHeight]
+                                                               : [$core yMin] + 16 * [$site getHeight]}]
+set step 0
+foreach inst $chain {
+  $inst setLocation [expr {$pin_x + $step * $step_x}] [expr {$start_y + $step * $step_y}]
+  incr step
+}
+puts "delay chain at the clk pin: [llength $chain] buffers spread"
+
 detailed_placement
 estimate_parasitics -placement
 
