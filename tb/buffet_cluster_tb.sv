@@ -12,6 +12,7 @@ module buffet_cluster_tb;
   typedef enum int {
     MODE_MANUAL,
     MODE_STREAM,
+    MODE_FULL,
     MODE_RANDOM,
     MODE_DRAIN
   } tile_mode_t;
@@ -44,6 +45,7 @@ module buffet_cluster_tb;
   localparam int OFFSET_LIMIT = 1 << OFFSET_BITS;
   localparam int COUNT_LIMIT = (1 << COUNT_BITS) - 1;
   localparam int BIST_CYCLES = 10 * ROWS;
+  localparam int CHAIN_TOKENS = 8;
 
   // Clocks and resets
   logic clk = 0;
@@ -291,6 +293,7 @@ module buffet_cluster_tb;
   int producer_line_cap = L2_LINES;
   int producer_gap_percent = 0;
   int workload_length = 16;
+  int workload_length_max = 0;
   bit [TILES-1:0] workload_masks[2] = '{8'h0f, 8'hf0};
   int workload_next = 0;
   bit [TILES-1:0] random_exclude = '0;
@@ -306,6 +309,8 @@ module buffet_cluster_tb;
   request_t shrink_queue[TILES][$];
   int stream_probe[TILES];
   int stream_keep = 4;
+  int full_read[TILES][2];
+  int full_update[TILES];
   int probe_request[TILES];
   bit probe_isolated[TILES];
   int reads_served[TILES];
@@ -601,7 +606,8 @@ module buffet_cluster_tb;
   task automatic generate_beats();
     if (producer_mode == PRODUCER_WORKLOAD) begin
       while (beat_queue.size() < 64) begin
-        add_token(workload_masks[workload_next], workload_length);
+        add_token(workload_masks[workload_next], (workload_length_max > workload_length) ?
+                  random.range(workload_length, workload_length_max) : workload_length);
         workload_next = 1 - workload_next;
       end
     end
@@ -781,6 +787,11 @@ module buffet_cluster_tb;
             return word - tile.head;
         end
       end
+      MODE_FULL: begin
+        word = full_read[t][p];
+        if (read_ready[t][p] && word < tile.produced() && word - tile.head < tile.window_low())
+          return word - tile.head;
+      end
       MODE_RANDOM: begin
         if (read_ready[t][p] && random.chance(read_percent))
           return random_read_offset(tile);
@@ -842,6 +853,8 @@ module buffet_cluster_tb;
           end
           if (tile_mode[t] == MODE_STREAM && p == 0 && !measured)
             stream_probe[t] = tile.head + offset + 1;
+          if (tile_mode[t] == MODE_FULL && !measured)
+            full_read[t][p]++;
         end
       end
       else if (tile_mode[t] == MODE_RANDOM && !read_ready[t][p] && random.chance(junk_percent))
@@ -877,6 +890,10 @@ module buffet_cluster_tb;
             offset = word - tile.head;
         end
       end
+      MODE_FULL: begin
+        if (update_ready[t] && full_update[t] < tile.known)
+          offset = full_update[t] - tile.head;
+      end
       MODE_RANDOM: begin
         if (update_ready[t] && random.chance(update_percent))
           offset = random_update_offset(tile);
@@ -891,6 +908,8 @@ module buffet_cluster_tb;
           $display("TRACE cycle %0d tile %0d update offset %0d word %0d data %016h", cycle, t, offset,
                    tile.head + offset, update_data[t]);
         tile.accept_update(cycle, offset, update_data[t]);
+        if (tile_mode[t] == MODE_FULL)
+          full_update[t]++;
         if (from_queue)
           void'(update_queue[t].pop_front());
       end
@@ -920,6 +939,10 @@ module buffet_cluster_tb;
         if (tile.known - tile.head > stream_keep)
           count = minimum(tile.known - tile.head - stream_keep, ENTRIES);
       end
+      MODE_FULL: begin
+        if (full_returned(t) > 0)
+          count = minimum(full_returned(t), ENTRIES);
+      end
       MODE_RANDOM:
         count = random_shrink(tile);
       MODE_DRAIN: begin
@@ -942,6 +965,18 @@ module buffet_cluster_tb;
     else if (tiles_in_reset() && random.chance(50))
       shrink_valid[t] = 1;
   endtask
+
+  // Count the words past the head that both read ports have returned and the update port has written
+  function automatic int full_returned(int t);
+    tile_model tile = model.tiles[t];
+    int word = full_update[t];
+    for (int p = 0; p < 2; p++) begin
+      word = minimum(word, full_read[t][p]);
+      foreach (tile.pending_reads[p][i])
+        word = minimum(word, tile.pending_reads[p][i].word);
+    end
+    return word - tile.head;
+  endfunction
 
   // Choose a random shrink count, or -1
   function automatic int random_shrink(tile_model tile);
@@ -1327,6 +1362,22 @@ module buffet_cluster_tb;
                                 tile.readable_high[word], tile.readable_high[word + 1]));
   endfunction
 
+  // Check that the words of a chain became readable one per cycle, read port p of tile t holding word 2t + p
+  function automatic void check_chain(int base[TILES]);
+    int start = model.tiles[0].readable_high[base[0]];
+    string seen = "";
+    for (int word = 0; word < 2 * TILES; word++) begin
+      tile_model tile = model.tiles[word / 2];
+      int readable = tile.readable_high[base[word / 2] + word];
+      seen = {seen, $sformatf(" %0d", readable - start)};
+      if (tile.readable_low[base[word / 2] + word] != readable)
+        mismatch(cycle, $sformatf("bench: chain word %0d not timed exactly", word));
+      else if (readable != start + word)
+        mismatch(cycle, $sformatf("chain word %0d readable %0d cycles after word 0", word, readable - start));
+    end
+    $display("buffet_cluster_tb: chain words readable after word 0 in cycles%s", seen);
+  endfunction
+
   // Drain every tile and check that all credits come back
   task automatic drain_all(int limit = 20000);
     int start = cycle;
@@ -1515,6 +1566,59 @@ module buffet_cluster_tb;
     $display("buffet_cluster_tb: slowest tile received %0.4f words per cycle", slowest);
     drain_all();
     check_idle_status();
+
+    // Repeat with short tokens
+    full_load("one_beat", 1, 1);
+    full_load("two_to_eight", 2, 8);
+  endtask
+
+  // Full load with tokens of a range of lengths, each word read on both ports, updated and then shrunk
+  task automatic full_load(string name, int shortest, int longest);
+    int start_delay = 100;
+    int warm_up = 2000;
+    int window_length = 12000;
+    int beats_start;
+    int reads_start[TILES];
+    real fill_rate;
+    real read_rate = 1.0e9;
+
+    $display("buffet_cluster_tb: cycle %0d full load: tokens of %0d to %0d beats to masks 0f and f0 alternating",
+             cycle, shortest, longest);
+    workload_masks = '{8'h0f, 8'hf0};
+    workload_next = 0;
+    workload_length = shortest;
+    workload_length_max = longest;
+    producer_line_cap = L2_LINES;
+    producer_mode = PRODUCER_WORKLOAD;
+
+    // Start the compute arrays once the tiles are full and tokens queue behind them
+    wait_cycles(start_delay);
+    for (int t = 0; t < TILES; t++) begin
+      full_read[t][0] = model.tiles[t].head;
+      full_read[t][1] = model.tiles[t].head;
+      full_update[t] = model.tiles[t].head;
+      tile_mode[t] = MODE_FULL;
+    end
+    wait_cycles(warm_up - start_delay);
+
+    // Measure
+    beats_start = beats_accepted;
+    for (int t = 0; t < TILES; t++)
+      reads_start[t] = reads_served[t];
+    wait_cycles(window_length);
+    fill_rate = real'(beats_accepted - beats_start) / real'(window_length);
+    for (int t = 0; t < TILES; t++)
+      read_rate = (real'(reads_served[t] - reads_start[t]) / real'(window_length) < read_rate) ?
+                  real'(reads_served[t] - reads_start[t]) / real'(window_length) : read_rate;
+    $display("FIGURE fill_rate_%s %0.4f", name, fill_rate);
+    $display("FIGURE read_rate_%s %0.4f", name, read_rate);
+    if (fill_rate < 0.99)
+      mismatch(cycle, $sformatf("%s: fill rate %0.4f below 0.99", name, fill_rate));
+    if (read_rate < 1.98)
+      mismatch(cycle, $sformatf("%s: read rate %0.4f below 1.98", name, read_rate));
+    workload_length = 16;
+    workload_length_max = 0;
+    drain_all();
   endtask
 
   // Two tiles streaming, the rest idle
@@ -2635,6 +2739,7 @@ module buffet_cluster_tb;
     int slow_beats = 8;
     int measured;
     int last_word;
+    int chain_base[TILES];
 
     // Mixed one-beat and long tokens over all pairs (R1, R2)
     $display("buffet_cluster_tb: cluster_cases: mixed tokens over every bank pair");
@@ -2860,6 +2965,23 @@ module buffet_cluster_tb;
                                 slow_beats));
     if (model.tiles[2].known >= model.tiles[2].produced())
       mismatch(cycle, "bench: draining tokens finished before the slow token");
+    drain_all();
+
+    // Chain of one-beat tokens to every tile, accepted back to back into idle tiles. The tiles take each word in
+    // the same cycle, so one read held on each port of each tile, read port p of tile t waiting for word 2t + p,
+    // shows the cycle in which every word of the chain becomes readable.
+    $display("buffet_cluster_tb: cycle %0d chain of %0d one-beat tokens to every tile", cycle, TILES);
+    for (int t = 0; t < TILES; t++) begin
+      chain_base[t] = model.tiles[t].produced();
+      for (int p = 0; p < 2; p++)
+        read_word(t, p, chain_base[t] + 2 * t + p);
+    end
+    wait_cycles(2);
+    for (int i = 0; i < TILES; i++)
+      add_token(8'hff, 1);
+    wait_sent();
+    wait_all_idle();
+    check_chain(chain_base);
     drain_all();
 
     // One-beat tokens alternating at full rate (second review, case 5)
