@@ -294,6 +294,7 @@ module buffet_cluster_tb;
   int producer_gap_percent = 0;
   int workload_length = 16;
   int workload_length_max = 0;
+  int workload_pair;
   bit [TILES-1:0] workload_masks[2] = '{8'h0f, 8'hf0};
   int workload_next = 0;
   bit [TILES-1:0] random_exclude = '0;
@@ -606,8 +607,10 @@ module buffet_cluster_tb;
   task automatic generate_beats();
     if (producer_mode == PRODUCER_WORKLOAD) begin
       while (beat_queue.size() < 64) begin
-        add_token(workload_masks[workload_next], (workload_length_max > workload_length) ?
-                  random.range(workload_length, workload_length_max) : workload_length);
+        if (workload_next == 0)
+          workload_pair = (workload_length_max > workload_length) ?
+                          random.range(workload_length, workload_length_max) : workload_length;
+        add_token(workload_masks[workload_next], (workload_length_max > workload_length) ? workload_pair : workload_length);
         workload_next = 1 - workload_next;
       end
     end
@@ -1572,7 +1575,8 @@ module buffet_cluster_tb;
     full_load("two_to_eight", 2, 8);
   endtask
 
-  // Full load with tokens of a range of lengths, each word read on both ports, updated and then shrunk
+  // Full load with tokens of a range of lengths, each word read on both ports, updated and then shrunk.
+  // The two tokens of each pair have the same length, so that every tile fills one word per cycle.
   task automatic full_load(string name, int shortest, int longest);
     int start_delay = 100;
     int warm_up = 2000;
