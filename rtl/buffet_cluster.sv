@@ -227,7 +227,7 @@ module buffet_cluster
   logic                                 accept_added;
   logic                                 accept_closing;
   logic                                 new_first;
-  logic                                 new_second;
+  logic                                 new_near;
   logic                                 new_first_next;
   logic [TOKEN_BITS-1:0]                new_rank;
   logic                                 readahead_free;
@@ -245,6 +245,8 @@ module buffet_cluster
   logic                                 allocate_candidate;
   logic [TILES-1:0]                     holder_valid;
   logic [TILES-1:0][TOKEN_BITS-1:0]     holder_token;
+  logic [TILES-1:0]                     second_valid;
+  logic [TILES-1:0][TOKEN_BITS-1:0]     second_token;
   logic [LINE_BITS:0]                   retire_line;
   logic [1:0]                           retire_lines;
   logic                                 retire_token;
@@ -349,7 +351,7 @@ module buffet_cluster
     .tail_next         (tail_next),
     .open_token        (open_token),
     .new_first         (new_first),
-    .new_second        (new_second),
+    .new_near          (new_near),
     .new_first_next    (new_first_next),
     .new_rank          (new_rank),
     .readahead_free    (readahead_free),
@@ -369,6 +371,8 @@ module buffet_cluster
     .load_token        (load_token),
     .holder_valid      (holder_valid),
     .holder_token      (holder_token),
+    .second_valid      (second_valid),
+    .second_token      (second_token),
     .channel_valid     (channel_valid),
     .channel_token     (channel_token),
     .channel_line      (channel_line),
@@ -399,7 +403,7 @@ module buffet_cluster
     .beat_token        (beat_token),
     .open_token        (open_token),
     .new_first         (new_first),
-    .new_second        (new_second),
+    .new_near          (new_near),
     .new_first_next    (new_first_next),
     .new_rank          (new_rank),
     .waiting_any       (waiting_any),
@@ -414,6 +418,8 @@ module buffet_cluster
     .candidate_closed  (candidate_closed),
     .holder_valid      (holder_valid),
     .holder_token      (holder_token),
+    .second_valid      (second_valid),
+    .second_token      (second_token),
     .retire_token      (retire_token),
     .readahead_free    (readahead_free),
     .allocate_new      (allocate_new),

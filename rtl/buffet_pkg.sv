@@ -20,8 +20,9 @@ package buffet_pkg;
   localparam int TOKENS = 16;
   localparam int TOKEN_BITS = 4;
 
-  // Eight first-in-line tokens at most, plus two read-ahead tokens
-  localparam int CHANNELS = 10;
+  // Eight first-in-line tokens at most, plus the read-ahead tokens
+  localparam int READ_AHEAD = 3;
+  localparam int CHANNELS = TILES + READ_AHEAD;
 
   localparam int OFFSET_BITS = $clog2(ENTRIES);
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);

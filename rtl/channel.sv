@@ -32,6 +32,8 @@ module channel
   // Standing and credits
   input  logic [TILES-1:0]                     holder_valid,
   input  logic [TILES-1:0][TOKEN_BITS-1:0]     holder_token,
+  input  logic [TILES-1:0]                     second_valid,
+  input  logic [TILES-1:0][TOKEN_BITS-1:0]     second_token,
   input  logic [TILES-1:0]                     finish_tiles,
   input  logic [TILES-1:0]                     credit_ready,
 
@@ -255,14 +257,16 @@ module channel
   assign read_line_next = load ? load_start : (granted ? read_line + 1'b1 : read_line);
 
   // Judge the next standing
-  // A token that is not yet first holds second place on its tiles, so it moves up once each older holder finishes.
+  // A token that reads ahead is first on a tile once it holds the tile, or once it is second there and the holder
+  // finishes.
   logic first_kept;
 
   always_comb begin
     first_kept = 1'b1;
     for (int t = 0; t < TILES; t++) begin
       if (mask[t]) begin
-        first_kept &= (holder_valid[t] & (holder_token[t] == token)) | finish_tiles[t];
+        first_kept &= (holder_valid[t] & (holder_token[t] == token))
+                    | (finish_tiles[t] & second_valid[t] & (second_token[t] == token));
       end
     end
   end

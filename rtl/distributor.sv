@@ -24,7 +24,7 @@ module distributor
   input  logic [TOKEN_BITS-1:0]                 beat_token,
   input  logic [TOKEN_BITS-1:0]                 open_token,
   input  logic                                  new_first,
-  input  logic                                  new_second,
+  input  logic                                  new_near,
   input  logic                                  new_first_next,
   input  logic [TOKEN_BITS-1:0]                 new_rank,
   input  logic                                  waiting_any,
@@ -39,6 +39,8 @@ module distributor
   input  logic                                  candidate_closed,
   input  logic [TILES-1:0]                      holder_valid,
   input  logic [TILES-1:0][TOKEN_BITS-1:0]      holder_token,
+  input  logic [TILES-1:0]                      second_valid,
+  input  logic [TILES-1:0][TOKEN_BITS-1:0]      second_token,
   input  logic                                  retire_token,
   output logic                                  readahead_free,
   output logic                                  allocate_new,
@@ -118,22 +120,21 @@ module distributor
   end
 
   // Limit the read-ahead
-  logic [CHANNELS-1:0] channel_waiting;
-  logic                waiting_two;
+  localparam int WAITING_BITS = $clog2(CHANNELS + 1);
+
+  logic [CHANNELS-1:0]     channel_waiting;
+  logic [WAITING_BITS-1:0] waiting_count;
 
   assign channel_waiting = channel_valid & ~channel_first;
 
   always_comb begin
-    logic waiting_one;
-    waiting_one = 1'b0;
-    waiting_two = 1'b0;
+    waiting_count = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      waiting_two |= waiting_one & channel_waiting[c];
-      waiting_one |= channel_waiting[c];
+      waiting_count += WAITING_BITS'(channel_waiting[c]);
     end
   end
 
-  assign readahead_free = ~waiting_two;
+  assign readahead_free = waiting_count < WAITING_BITS'(READ_AHEAD);
 
   // Choose the token for a free channel
   // The read-ahead limit settles last, so the choice is factored around it.
@@ -152,7 +153,7 @@ module distributor
   assign candidate_sure = ~choose_new_first & candidate_valid & candidate_first;
   assign choose_candidate = candidate_sure | (~choose_new_first & candidate_valid & readahead_free);
   assign allocate_sure = choose_new_first | candidate_sure;
-  assign allocate_limited = ~choose_new_first & (candidate_valid | (opening & new_second));
+  assign allocate_limited = ~choose_new_first & (candidate_valid | (opening & new_near));
   assign channel_free = ~channel_valid;
   assign allocate = (allocate_sure | (allocate_limited & readahead_free)) & (|channel_free);
   assign allocate_new = allocate & ~choose_candidate;
@@ -226,6 +227,8 @@ module distributor
       .load_closing   (load_closing),
       .holder_valid   (holder_valid),
       .holder_token   (holder_token),
+      .second_valid   (second_valid),
+      .second_token   (second_token),
       .finish_tiles   (finish_tiles),
       .credit_ready   (credit_ready),
       .read_request   (channel_request[c]),

@@ -21,7 +21,7 @@ module token_table
 
   // Standing of the token opened by the beat
   output logic                                  new_first,
-  output logic                                  new_second,
+  output logic                                  new_near,
   output logic                                  new_first_next,
   output logic [TOKEN_BITS-1:0]                 new_rank,
 
@@ -44,9 +44,11 @@ module token_table
   input  logic [CHANNELS-1:0]                   channel_load,
   input  logic [TOKEN_BITS-1:0]                 load_token,
 
-  // Oldest unfinished token holding each tile
+  // Two oldest unfinished tokens holding each tile
   output logic [TILES-1:0]                      holder_valid,
   output logic [TILES-1:0][TOKEN_BITS-1:0]      holder_token,
+  output logic [TILES-1:0]                      second_valid,
+  output logic [TILES-1:0][TOKEN_BITS-1:0]      second_token,
 
   // Channels
   input  logic [CHANNELS-1:0]                   channel_valid,
@@ -73,13 +75,11 @@ module token_table
   // Order and standing
   logic [TOKEN_BITS-1:0]             head;
   logic [TOKEN_BITS-1:0]             tail;
-  logic [TILES-1:0]                  second_valid;
-  logic [TILES-1:0][TOKEN_BITS-1:0]  second_token;
+  logic [TILES-1:0]                  third_valid;
+  logic [TILES-1:0][TOKEN_BITS-1:0]  third_token;
   logic [TOKENS-1:0]                 oldest_unfinished;
 
-  // Registered eligibility and candidate
-  logic [TOKENS-1:0]                 eligible_first;
-  logic [TOKENS-1:0]                 eligible_near;
+  // Candidate
   logic [TOKENS-1:0]                 candidate_entry;
   logic [LINE_BITS:0]                candidate_end;
 
@@ -227,31 +227,59 @@ module token_table
   // Decode the holders
   logic [TILES-1:0][TOKENS-1:0] holder_entry;
   logic [TILES-1:0][TOKENS-1:0] second_entry;
+  logic [TILES-1:0][TOKENS-1:0] third_entry;
+  logic [TILES-1:0][TOKENS-1:0] fourth_entry;
   logic [TOKENS-1:0][TILES-1:0] holder_tiles;
   logic [TOKENS-1:0][TILES-1:0] second_tiles;
+  logic [TOKENS-1:0][TILES-1:0] near_tiles;
+  logic [TOKENS-1:0][TILES-1:0] fourth_tiles;
   logic [TILES-1:0][TOKENS-1:0] mask_by_tile;
 
   for (genvar t = 0; t < TILES; t++) begin : g_holder
     for (genvar i = 0; i < TOKENS; i++) begin : g_entry
       assign holder_entry[t][i] = holder_valid[t] & (holder_token[t] == TOKEN_BITS'(i));
       assign second_entry[t][i] = second_valid[t] & (second_token[t] == TOKEN_BITS'(i));
+      assign third_entry[t][i] = third_valid[t] & (third_token[t] == TOKEN_BITS'(i));
       assign holder_tiles[i][t] = holder_entry[t][i];
       assign second_tiles[i][t] = second_entry[t][i];
+      assign near_tiles[i][t] = holder_entry[t][i] | second_entry[t][i] | third_entry[t][i];
+      assign fourth_tiles[i][t] = fourth_entry[t][i];
       assign mask_by_tile[t][i] = entry_mask[i][t];
     end
   end
 
-  // Judge each entry's standing
-  // A tile's oldest holder sees no older holder and its second sees one, so an entry that is one of the two on every tile
-  // of its mask is first or second in line.
+  // Find the fourth holder of each tile
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      fourth_entry[t] = oldest(entry_valid & entry_unfinished & mask_by_tile[t] & ~holder_entry[t] & ~second_entry[t]
+                               & ~third_entry[t], upper_part);
+    end
+  end
+
+  // Judge each entry's standing in the next cycle
+  // An entry is near when it is one of the three oldest holders of every tile of its mask, so no tile of its mask
+  // belongs to more than two older unfinished tokens. The standing is registered from the holders as they will stand
+  // after this cycle's finishes and new token, so the pick starts from flops and still sees a token in the cycle in
+  // which it becomes eligible.
   logic [TOKENS-1:0] entry_first;
   logic [TOKENS-1:0] entry_near;
+  logic [TOKENS-1:0] entry_first_next;
+  logic [TOKENS-1:0] entry_near_next;
   logic [TOKENS-1:0] entry_waiting;
+  logic              new_near_next;
 
   always_comb begin
+    new_near_next = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      if (beat_mask[t]) begin
+        new_near_next &= ~third_valid[t] | (finish_tiles[t] & ~|fourth_entry[t]);
+      end
+    end
     for (int i = 0; i < TOKENS; i++) begin
-      entry_first[i] = &(~entry_mask[i] | holder_tiles[i]);
-      entry_near[i] = &(~entry_mask[i] | holder_tiles[i] | second_tiles[i]);
+      entry_first_next[i] = insert_entry[i] ? new_first_next
+                          : &(~entry_mask[i] | holder_tiles[i] | (finish_tiles & second_tiles[i]));
+      entry_near_next[i] = insert_entry[i] ? new_near_next
+                         : &(~entry_mask[i] | near_tiles[i] | (finish_tiles & fourth_tiles[i]));
     end
   end
 
@@ -260,28 +288,53 @@ module token_table
   // Judge the new token against every live one
   always_comb begin
     new_first = 1'b1;
-    new_second = 1'b1;
+    new_near = 1'b1;
     new_first_next = 1'b1;
     for (int t = 0; t < TILES; t++) begin
       if (beat_mask[t]) begin
         new_first &= ~holder_valid[t];
-        new_second &= ~second_valid[t];
+        new_near &= ~third_valid[t];
         new_first_next &= ~holder_valid[t] | (finish_tiles[t] & ~second_valid[t]);
       end
     end
-    new_second &= ~new_first;
+    new_near &= ~new_first;
+  end
+
+  // Find the entries older than the candidate
+  logic [TOKENS-1:0] candidate_older;
+
+  always_comb begin
+    logic [TOKENS-1:0] above;
+    logic              candidate_upper;
+    above = candidate_entry >> 1;
+    for (int step = 1; step < TOKENS; step = step * 2) begin
+      above |= above >> step;
+    end
+    candidate_upper = |(candidate_entry & upper_part);
+    for (int i = 0; i < TOKENS; i++) begin
+      candidate_older[i] = upper_part[i] ? (~candidate_upper | above[i]) : (~candidate_upper & above[i]);
+    end
   end
 
   // Pick the oldest eligible waiting token
-  // Eligibility is registered and the pick is registered again, so a waiting token takes a channel two cycles after it
-  // becomes eligible. A token allocated meanwhile is dropped by the allocated check.
+  // The pick is registered, so a waiting token takes a channel in the cycle after it becomes eligible. The searches
+  // pass over the candidate, which is kept only while it is not allocated and no eligible entry is older, so that the
+  // table can allocate in consecutive cycles.
+  logic [TOKENS-1:0] eligible_first;
+  logic [TOKENS-1:0] eligible_near;
+  logic [TOKENS-1:0] eligible;
   logic [TOKENS-1:0] pick_first;
   logic [TOKENS-1:0] pick_near;
+  logic              candidate_kept;
   logic [TOKENS-1:0] pick;
 
-  assign pick_first = oldest(eligible_first & entry_waiting, upper_part);
-  assign pick_near = oldest(eligible_near & entry_waiting, upper_part);
-  assign pick = readahead_free ? pick_near : pick_first;
+  assign eligible_first = entry_waiting & entry_first;
+  assign eligible_near = entry_waiting & entry_near;
+  assign eligible = readahead_free ? eligible_near : eligible_first;
+  assign pick_first = oldest(eligible_first & ~candidate_entry, upper_part);
+  assign pick_near = oldest(eligible_near & ~candidate_entry, upper_part);
+  assign candidate_kept = ~allocate_candidate & (|(candidate_entry & eligible)) & ~|(eligible & candidate_older);
+  assign pick = candidate_kept ? candidate_entry : (readahead_free ? pick_near : pick_first);
 
   // Find where each token ends
   // Tokens hold consecutive lines, so a token ends where the next one starts, and the youngest ends at the write pointer.
@@ -320,7 +373,7 @@ module token_table
   // Offer the candidate
   logic candidate_held;
 
-  assign candidate_valid = candidate_held & ~|(candidate_entry & entry_allocated);
+  assign candidate_valid = candidate_held;
   assign candidate_rank = candidate_token - head;
   assign candidate_lines = candidate_end - candidate_start;
   assign waiting_any = (|entry_waiting) | candidate_held;
@@ -335,39 +388,41 @@ module token_table
     end
   end
 
-  // Track the two oldest holders of each tile
+  // Track the three oldest holders of each tile
   // A finishing token is first in line, so it is always the oldest holder of each tile of its mask.
   logic [TILES-1:0]                  holder_valid_next;
   logic [TILES-1:0][TOKEN_BITS-1:0]  holder_token_next;
   logic [TILES-1:0]                  second_valid_next;
   logic [TILES-1:0][TOKEN_BITS-1:0]  second_token_next;
+  logic [TILES-1:0]                  third_valid_next;
+  logic [TILES-1:0][TOKEN_BITS-1:0]  third_token_next;
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      logic [TOKENS-1:0]     holders;
-      logic [TOKENS-1:0]     third;
       logic                  front_valid;
       logic [TOKEN_BITS-1:0] front_token;
+      logic                  middle_valid;
+      logic [TOKEN_BITS-1:0] middle_token;
       logic                  back_valid;
       logic [TOKEN_BITS-1:0] back_token;
       logic                  joining;
 
-      // Find the third holder
-      holders = entry_valid & entry_unfinished & mask_by_tile[t] & ~holder_entry[t] & ~second_entry[t];
-      third = oldest(holders, upper_part);
-
       // Drop the finishing holder
       front_valid = finish_tiles[t] ? second_valid[t] : holder_valid[t];
       front_token = finish_tiles[t] ? second_token[t] : holder_token[t];
-      back_valid = finish_tiles[t] ? |third : second_valid[t];
-      back_token = finish_tiles[t] ? encode(third) : second_token[t];
+      middle_valid = finish_tiles[t] ? third_valid[t] : second_valid[t];
+      middle_token = finish_tiles[t] ? third_token[t] : second_token[t];
+      back_valid = finish_tiles[t] ? |fourth_entry[t] : third_valid[t];
+      back_token = finish_tiles[t] ? encode(fourth_entry[t]) : third_token[t];
 
       // Append the new token
       joining = opening & beat_mask[t];
       holder_valid_next[t] = front_valid | joining;
       holder_token_next[t] = front_valid ? front_token : tail;
-      second_valid_next[t] = front_valid & (back_valid | joining);
-      second_token_next[t] = back_valid ? back_token : tail;
+      second_valid_next[t] = front_valid & (middle_valid | joining);
+      second_token_next[t] = middle_valid ? middle_token : tail;
+      third_valid_next[t] = middle_valid & (back_valid | joining);
+      third_token_next[t] = back_valid ? back_token : tail;
     end
   end
 
@@ -490,10 +545,11 @@ module token_table
       retire_line_plus <= (LINE_BITS + 1)'(1);
       holder_valid <= '0;
       second_valid <= '0;
+      third_valid <= '0;
+      entry_first <= '0;
+      entry_near <= '0;
       oldest_unfinished <= '0;
       candidate_held <= 1'b0;
-      eligible_first <= '0;
-      eligible_near <= '0;
     end else begin
       head <= head + TOKEN_BITS'(retire_token);
       tail <= tail_next;
@@ -519,16 +575,18 @@ module token_table
       endcase
       holder_valid <= holder_valid_next;
       second_valid <= second_valid_next;
+      third_valid <= third_valid_next;
+      entry_first <= entry_first_next;
+      entry_near <= entry_near_next;
       oldest_unfinished <= oldest_unfinished_next;
       candidate_held <= |pick;
-      eligible_first <= entry_waiting & entry_first;
-      eligible_near <= entry_waiting & entry_near;
     end
   end
 
   always_ff @(posedge table_clk) begin
     holder_token <= holder_token_next;
     second_token <= second_token_next;
+    third_token <= third_token_next;
     candidate_entry <= pick;
     candidate_token <= encode(pick);
     candidate_first <= |(pick & entry_first);
