@@ -2883,6 +2883,24 @@ module buffet_cluster_tb;
     wait_cycles(60);
     drain_all();
 
+    // Seven stalled tiles hold seven channels, and a second token for each of tiles 0 to READ_AHEAD asks to read
+    // ahead, so one of them waits. A one-beat token for idle tile 7 must still take the last channel at once.
+    $display("buffet_cluster_tb: cycle %0d seven tiles stalled, %0d read-ahead tokens, one beat for idle tile 7", cycle,
+             READ_AHEAD + 1);
+    for (int t = 0; t < TILES - 1; t++)
+      add_token(1 << t, ENTRIES / 2 + 4);
+    for (int t = 0; t <= READ_AHEAD; t++)
+      add_token(1 << t, 4);
+    wait_sent();
+    wait_cycles(60);
+    probes_first_in_line = 1;
+    add_token(8'h80, 1, 1);
+    wait_sent();
+    probes_first_in_line = 0;
+    wait_idle(7);
+    wait_cycles(20);
+    drain_all();
+
     // New first-in-line token beside a read-ahead channel, then a second-in-line token for tile 0. It must get
     // a read-ahead channel in the next cycle, so the change of token after the shrink costs no cycle.
     $display("buffet_cluster_tb: cycle %0d new first token beside a read-ahead channel, change of token on tile 0",
