@@ -6,10 +6,15 @@ const
   LINES: 4;
   TOKENS: 4;
 
-  -- One read-ahead channel stands for the two of the full design, so two tiles
-  -- need TILES + READ_AHEAD = 3 channels, and four tokens can outnumber them.
-  CHANNELS: 3;
-  READ_AHEAD: 1;
+  -- Two read-ahead channels stand for the three of the full design, so that a
+  -- token third in line can read ahead beside one second in line. Two tiles
+  -- then need TILES + READ_AHEAD = 4 channels, and four tokens can fill them.
+  CHANNELS: 4;
+  READ_AHEAD: 2;
+
+  -- A token may read ahead while each tile of its mask belongs to fewer than
+  -- NEAR older unfinished tokens.
+  NEAR: 3;
 
   STAMPS: 2 * LINES;
   GHOST_WORDS: 2 * LINES + ENTRIES;
@@ -133,10 +138,9 @@ begin
   return forall t: tile_id do !tokens[k].mask[t] | holders(k, t) = 0 endforall;
 end;
 
-function second_in_line(k: token_index): boolean;
+function near_in_line(k: token_index): boolean;
 begin
-  return (forall t: tile_id do !tokens[k].mask[t] | holders(k, t) <= 1 endforall)
-    & (exists t: tile_id do tokens[k].mask[t] & holders(k, t) = 1 endexists);
+  return forall t: tile_id do !tokens[k].mask[t] | holders(k, t) < NEAR endforall;
 end;
 
 -- Channel allocation
@@ -164,7 +168,7 @@ begin
   if first_in_line(k) then
     return true;
   end;
-  return second_in_line(k) & read_ahead_channels() < READ_AHEAD;
+  return near_in_line(k) & read_ahead_channels() < READ_AHEAD;
 end;
 
 function free_channel(): boolean;
