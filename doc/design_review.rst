@@ -4,7 +4,7 @@ Buffet cluster design review
 The plan was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through
 it and recomputing its budgets. Every finding below has a failing case, and each was fixed in the plan or answered with a
 stated rule. Rows R1 to R15 are the first review. Rows S1 to S6 are the second review of the plan. Rows C1 to C5 review the
-architecture changes made since, the ten channels with read-ahead, the register handshake state machine, the shrink
+architecture changes made since, the channels with read-ahead, the register handshake state machine, the shrink
 credit hold, the tile's registered reset and the split scan chains. Rows M1 and M2 are counterexamples that the tile pipeline model-check found.
 
 Bench runs are named by their ``+test`` value, and the model-checks and flow checks by what they check. The models are
@@ -125,8 +125,8 @@ described in the Buffet cluster specification, section Protocol model-check.
        compute array needs that word before it shrinks tile 0, the cluster deadlocks. Four stalled one-tile tokens also
        held all four channels.
      - serious
-     - Ten channels. A token disjoint from every older unfinished token always gets a channel, and at most two channels
-       read ahead, so such a token never waits.
+     - Eleven channels. A token disjoint from every older unfinished token always gets a channel, and at most three
+       channels read ahead, so such a token never waits.
      - ``cluster_cases`` (blocked tile with idle tile), message model
    * - S2
      - A read held at an unfilled offset lets its port accept one more read, of a filled entry, which waits behind it.
@@ -154,10 +154,14 @@ described in the Buffet cluster specification, section Protocol model-check.
    * - S5
      - The next token for the same tiles could start only after the current one had finished, so every change of token
        cost a cycle that full load never recovers. Tokens of 16 beats gave 32 words in 33 cycles, 0.97 beats per cycle.
+       With read-ahead for second-in-line tokens only, two registered steps before a waiting token's channel and a cycle
+       lost between allocations from the token table, one-beat tokens gave 0.50 beats per cycle.
      - serious
-     - The next token reads ahead into a free channel as second in line and sends its first word in the cycle after the
-       older token's last.
-     - ``workload``, ``cluster_cases`` (back-to-back token change at full rate)
+     - A token reads ahead into a free channel while no tile of its mask belongs to more than two older unfinished tokens,
+       takes its channel in the cycle after it becomes eligible, and sends its first word in the cycle after the older
+       token's last. The token table allocates in consecutive cycles.
+     - ``workload`` (tokens of 16 beats, of one beat and of 2 to 8 beats), ``cluster_cases`` (back-to-back token change at
+       full rate, chain of one-beat tokens)
    * - S6
      - An idle tile with its root gate closed got no clock edge during a core reset. Head, tail and occupancy kept their
        values while the distributor's counter returned to 32, and 32 new words went into 22 free entries.

@@ -427,7 +427,7 @@ after a write.
      - ``CONFIG``
      - RO
      - constant
-     - [7:0] E, [11:8] tiles minus one (7), [19:16] channels (10)
+     - [7:0] E, [11:8] tiles minus one (7), [19:16] channels (11)
    * - 0xF
      -
      - RO

@@ -10,7 +10,7 @@ credits, and the L2 returns line and token credits to the producer as its lines 
 
 The cluster is built in ASAP7 at 1.125 GHz (``clk`` period 0.888 ns) and signed off at SS, 0.63 V and 100 C, with hold also
 checked at FF. It has two levels. The tile (``buffet_tile``) is hardened once and placed eight times as ``u_tile_0`` to
-``u_tile_7``. The top (``buffet_cluster``) holds the SRAMs, the north port, the token table, the distributor with its ten
+``u_tile_7``. The top (``buffet_cluster``) holds the SRAMs, the north port, the token table, the distributor with its eleven
 channels, the crossbar, the spine, the register port and the memory BIST. All sizes come from the package ``buffet_pkg``.
 ``ENTRIES`` is 32, chosen after the first synthesis as section Sizes explains, and the rules in this document hold for any
 value from 24 to 40, powers of two or not.
@@ -61,8 +61,8 @@ Targets
    * - Static IR drop
      - at most 3% per rail at 1.25 times full-load power
 
-Full load means each tile filling one word, reading two and updating one per cycle, with the SRAMs at full rate. The
-cluster has three modes, selected by two static pins.
+Full load means each tile filling one word, reading two and updating one per cycle, with the SRAMs at full rate. The two
+rates at full load hold for tokens of any length. The cluster has three modes, selected by two static pins.
 
 .. list-table::
    :header-rows: 1
@@ -117,22 +117,23 @@ Distribution
 ~~~~~~~~~~~~
 
 The distributor delivers each word of a token, in stream order, to all tiles of its mask in the same cycle, so the tiles of
-a token move in lockstep. It has ten channels. A channel holds one token, the next line to read, its position in the token
-and a read-ahead buffer of two lines (256 bits).
+a token move in lockstep. It has eleven channels. A channel holds one token, the next line to read, its position in the
+token and a read-ahead buffer of two lines (256 bits).
 
 A token is unfinished from its acceptance until all of its words have been sent. It is first in line when its mask is
-disjoint from the mask of every older unfinished token. It is second in line when no tile of its mask belongs to two or more
-older unfinished tokens and at least one tile belongs to exactly one.
+disjoint from the mask of every older unfinished token. It is near when no tile of its mask belongs to more than two older
+unfinished tokens, so a first-in-line token is near as well.
 
-At most one token per cycle is given a free channel. A first-in-line token may always take one. A second-in-line token may
-take one only while fewer than two channels hold second-in-line tokens, and it then reads ahead. First-in-line tokens have
-disjoint masks, so at most eight exist at once. With ten channels and at most two of them reading ahead, a first-in-line
-token never waits for a channel.
+At most one token per cycle is given a free channel. A first-in-line token may always take one. A near token that is not
+first in line may take one only while fewer than three channels hold tokens that are not first in line, and it then reads
+ahead. First-in-line tokens have disjoint masks, so at most eight exist at once. With eleven channels and at most three of
+them reading ahead, a first-in-line token never waits for a channel.
 
 The token whose first beat is in the north port register takes a channel at the end of that cycle if it is first in line.
-Otherwise the oldest eligible token waiting in the token table is served. A waiting token gets its channel two cycles after
-it becomes eligible, and two allocations from the table in a row leave a one-cycle gap between them. A token in the north
-port register that is only second in line is treated as the youngest eligible token.
+Otherwise the oldest eligible token waiting in the token table is served, and a token in the north port register that is
+near but not first in line comes after every eligible waiting token. The token table keeps the three oldest unfinished
+tokens of each tile and registers every entry's standing for the cycle ahead, and it registers its pick. A waiting token
+therefore takes its channel in the cycle after it becomes eligible, and the table can allocate in consecutive cycles.
 
 A channel reads the lines of its token in order, each in one access to both banks of its pair at one row, once the line has
 been written and its buffer has room for it (a read in flight counts). It sends one word per cycle into the crossbar
@@ -142,8 +143,11 @@ registers of all tiles in its mask when three conditions hold:
 * each tile of the mask holds an L1 credit,
 * its token is first in line.
 
-A token that read ahead therefore sends its first word in the cycle after the last word of the older token it overlaps, and
-a change of token costs no cycle.
+A token that read ahead therefore sends its first word in the cycle after the last word of the older token it overlaps, as
+long as its first line is in its buffer by then. A token becomes near at least four cycles before its first word is due,
+because each of the two older tokens ahead of it on a tile sends at least two words in between. It needs three of those
+cycles to take a channel and read its first line, so one is left for a late pair grant or a busy allocation slot, and a
+chain of one-beat tokens fills each tile at one word per cycle.
 
 Each pair grants one access per cycle. The line write wins, then a channel with an empty buffer reading the line written in
 the previous cycle, then the oldest channel by token age. Only one line is written per cycle, so the second rule serves at
@@ -827,11 +831,13 @@ stopped after 300 s. Both run at the smallest size at which requests collide.
 
 The message model has one rule per message or atomic step of a unit, in any order. A step that the hardware takes as soon as
 it can (line write, channel line read, retirement, channel allocation, window change) is taken inside the rule that enables
-it. The model has two tiles with L1s of two entries, an L2 of four lines, four token entries and three channels, one of
-which stands for the two read-ahead channels of the design. It leaves out cycle timing, the north port register and its
-credit registers (credits go straight back to the producer), pair arbitration and the channel bypass (a channel reads a
-whole line in one step), the limit of one allocation per cycle, protocol errors at the north port and the tile's request
-ports. The producer in it obeys its credits.
+it. The model has two tiles with L1s of two entries, an L2 of four lines, four token entries and four channels, two of
+which stand for the three read-ahead channels of the design, so that a token third in line can read ahead beside one second
+in line. The model has no timing, so reading ahead changes only when a channel is taken, and the count of states does not
+depend on it. It leaves out cycle timing, the north port register and its credit registers (credits go straight back to
+the producer), pair arbitration and the channel bypass (a channel reads a whole line in one step), the limit of one
+allocation per cycle, protocol errors at the north port and the tile's request ports. The producer in it obeys its
+credits.
 
 The tile pipeline model follows the tile cycle by cycle with an L1 of two entries, the window check, both slots of each port,
 the read and update order, shrinks and the credit hold, and only the stalls and bypasses stated here. It leaves out the mux
@@ -850,7 +856,7 @@ versions count modulo 2, so a read that misses exactly two updates of its entry 
      - no line written while live or sent twice, no fill beyond the window, words in stream order and only to the tiles of
        their token, credits that add up to the window and to the producer's counts, a first-in-line token never waiting
        for a channel, read-ahead channels within their bound, and everything draining (a liveness property)
-     - no error, 2,505,438 states, 16,318,718 rules fired, 170 s on two threads and 253 s on one
+     - no error, 2,505,438 states, 16,318,718 rules fired, 201 s on two threads
    * - Tile pipeline
      - every read returns the word that the stream and the update order give, no fill beyond the window, no entry refilled
        while a request points to it, no request accepted into a full slot, credits that add up to the window, and no held
@@ -859,7 +865,8 @@ versions count modulo 2, so a read that misses exactly two updates of its entry 
 
 Each model was also seen to fail. Twelve planted faults, among them a missing read-after-write check, pointers without a
 wrap bit, no credit hold, a stale head snapshot and a window applied as soon as the L1 is empty, were each caught. Lines
-retired only with their whole token were caught by the liveness property alone.
+retired only with their whole token were caught by the liveness property alone. With two read-ahead channels but three
+channels in all, the message model found a first-in-line token waiting for a channel.
 
 Decisions
 ~~~~~~~~~
@@ -868,7 +875,7 @@ The protocol rests on these decisions, some of which the tile model needed befor
 
 * Lines retire in order as soon as all tiles of their token have been sent both words, and a token entry retires when its
   token is closed and its last word is sent.
-* First-in-line tokens always get a channel, and at most two channels read ahead for second-in-line tokens.
+* First-in-line tokens always get a channel, and at most three channels read ahead, each for a near token.
 * A read of the line written in the previous cycle, by a channel with an empty buffer, goes ahead of older channels.
 * A request keeps the pointer formed from its head snapshot, and a held request is rechecked by that pointer.
 * The head snapshot takes the head's next value, because a shrink accepted in the previous cycle moves the head register
