@@ -131,7 +131,7 @@ them reading ahead, a first-in-line token never waits for a channel.
 
 The token whose first beat is in the north port register takes a channel at the end of that cycle if it is first in line.
 Otherwise the oldest eligible token waiting in the token table is served, and a token in the north port register that is
-near but not first in line comes after every eligible waiting token. The token table keeps the three oldest unfinished
+near but not first in line comes after every eligible waiting token. The token table keeps the four oldest unfinished
 tokens of each tile and registers every entry's standing for the cycle ahead, and it registers its pick. A waiting token
 therefore takes its channel in the cycle after it becomes eligible, and the table can allocate in consecutive cycles.
 

@@ -77,6 +77,8 @@ module token_table
   logic [TOKEN_BITS-1:0]             tail;
   logic [TILES-1:0]                  third_valid;
   logic [TILES-1:0][TOKEN_BITS-1:0]  third_token;
+  logic [TILES-1:0]                  fourth_valid;
+  logic [TILES-1:0][TOKEN_BITS-1:0]  fourth_token;
   logic [TOKENS-1:0]                 oldest_unfinished;
 
   // Candidate
@@ -229,6 +231,7 @@ module token_table
   logic [TILES-1:0][TOKENS-1:0] second_entry;
   logic [TILES-1:0][TOKENS-1:0] third_entry;
   logic [TILES-1:0][TOKENS-1:0] fourth_entry;
+  logic [TILES-1:0][TOKENS-1:0] fifth_entry;
   logic [TOKENS-1:0][TILES-1:0] holder_tiles;
   logic [TOKENS-1:0][TILES-1:0] second_tiles;
   logic [TOKENS-1:0][TILES-1:0] near_tiles;
@@ -240,6 +243,7 @@ module token_table
       assign holder_entry[t][i] = holder_valid[t] & (holder_token[t] == TOKEN_BITS'(i));
       assign second_entry[t][i] = second_valid[t] & (second_token[t] == TOKEN_BITS'(i));
       assign third_entry[t][i] = third_valid[t] & (third_token[t] == TOKEN_BITS'(i));
+      assign fourth_entry[t][i] = fourth_valid[t] & (fourth_token[t] == TOKEN_BITS'(i));
       assign holder_tiles[i][t] = holder_entry[t][i];
       assign second_tiles[i][t] = second_entry[t][i];
       assign near_tiles[i][t] = holder_entry[t][i] | second_entry[t][i] | third_entry[t][i];
@@ -248,11 +252,11 @@ module token_table
     end
   end
 
-  // Find the fourth holder of each tile
+  // Find the fifth holder of each tile
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      fourth_entry[t] = oldest(entry_valid & entry_unfinished & mask_by_tile[t] & ~holder_entry[t] & ~second_entry[t]
-                               & ~third_entry[t], upper_part);
+      fifth_entry[t] = oldest(entry_valid & entry_unfinished & mask_by_tile[t] & ~holder_entry[t] & ~second_entry[t]
+                              & ~third_entry[t] & ~fourth_entry[t], upper_part);
     end
   end
 
@@ -260,7 +264,7 @@ module token_table
   // An entry is near when it is one of the three oldest holders of every tile of its mask, so no tile of its mask
   // belongs to more than two older unfinished tokens. The standing is registered from the holders as they will stand
   // after this cycle's finishes and new token, so the pick starts from flops and still sees a token in the cycle in
-  // which it becomes eligible.
+  // which it becomes eligible. The fourth holder is registered too, so that this judgement needs no search.
   logic [TOKENS-1:0] entry_first;
   logic [TOKENS-1:0] entry_near;
   logic [TOKENS-1:0] entry_first_next;
@@ -272,7 +276,7 @@ module token_table
     new_near_next = 1'b1;
     for (int t = 0; t < TILES; t++) begin
       if (beat_mask[t]) begin
-        new_near_next &= ~third_valid[t] | (finish_tiles[t] & ~|fourth_entry[t]);
+        new_near_next &= ~third_valid[t] | (finish_tiles[t] & ~fourth_valid[t]);
       end
     end
     for (int i = 0; i < TOKENS; i++) begin
@@ -317,24 +321,25 @@ module token_table
   end
 
   // Pick the oldest eligible waiting token
-  // The pick is registered, so a waiting token takes a channel in the cycle after it becomes eligible. The searches
-  // pass over the candidate, which is kept only while it is not allocated and no eligible entry is older, so that the
-  // table can allocate in consecutive cycles.
+  // The candidate is registered, so a waiting token takes a channel in the cycle after it becomes eligible. The searches
+  // pass over the candidate, and the candidate is kept instead while it is not allocated and no eligible entry is
+  // older, so that the table can allocate in consecutive cycles. The allocation decision settles late, so it only
+  // selects between the kept candidate and the pick's fields at the candidate registers.
   logic [TOKENS-1:0] eligible_first;
   logic [TOKENS-1:0] eligible_near;
   logic [TOKENS-1:0] eligible;
   logic [TOKENS-1:0] pick_first;
   logic [TOKENS-1:0] pick_near;
-  logic              candidate_kept;
   logic [TOKENS-1:0] pick;
+  logic              candidate_kept;
 
   assign eligible_first = entry_waiting & entry_first;
   assign eligible_near = entry_waiting & entry_near;
   assign eligible = readahead_free ? eligible_near : eligible_first;
   assign pick_first = oldest(eligible_first & ~candidate_entry, upper_part);
   assign pick_near = oldest(eligible_near & ~candidate_entry, upper_part);
+  assign pick = readahead_free ? pick_near : pick_first;
   assign candidate_kept = ~allocate_candidate & (|(candidate_entry & eligible)) & ~|(eligible & candidate_older);
-  assign pick = candidate_kept ? candidate_entry : (readahead_free ? pick_near : pick_first);
 
   // Find where each token ends
   // Tokens hold consecutive lines, so a token ends where the next one starts, and the youngest ends at the write pointer.
@@ -370,6 +375,13 @@ module token_table
     end
   end
 
+  // Bring the kept candidate's end and close up to date
+  logic [LINE_BITS:0] kept_end;
+  logic               kept_closed;
+
+  assign kept_end = (|(candidate_entry & youngest)) ? youngest_end : candidate_end;
+  assign kept_closed = candidate_closed | ((|(candidate_entry & update_entry)) & beat_last);
+
   // Offer the candidate
   logic candidate_held;
 
@@ -388,7 +400,7 @@ module token_table
     end
   end
 
-  // Track the three oldest holders of each tile
+  // Track the four oldest holders of each tile
   // A finishing token is first in line, so it is always the oldest holder of each tile of its mask.
   logic [TILES-1:0]                  holder_valid_next;
   logic [TILES-1:0][TOKEN_BITS-1:0]  holder_token_next;
@@ -396,33 +408,35 @@ module token_table
   logic [TILES-1:0][TOKEN_BITS-1:0]  second_token_next;
   logic [TILES-1:0]                  third_valid_next;
   logic [TILES-1:0][TOKEN_BITS-1:0]  third_token_next;
+  logic [TILES-1:0]                  fourth_valid_next;
+  logic [TILES-1:0][TOKEN_BITS-1:0]  fourth_token_next;
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      logic                  front_valid;
-      logic [TOKEN_BITS-1:0] front_token;
-      logic                  middle_valid;
-      logic [TOKEN_BITS-1:0] middle_token;
-      logic                  back_valid;
-      logic [TOKEN_BITS-1:0] back_token;
-      logic                  joining;
+      logic [3:0]                 kept_valid;
+      logic [3:0][TOKEN_BITS-1:0] kept_token;
+      logic                       joining;
 
       // Drop the finishing holder
-      front_valid = finish_tiles[t] ? second_valid[t] : holder_valid[t];
-      front_token = finish_tiles[t] ? second_token[t] : holder_token[t];
-      middle_valid = finish_tiles[t] ? third_valid[t] : second_valid[t];
-      middle_token = finish_tiles[t] ? third_token[t] : second_token[t];
-      back_valid = finish_tiles[t] ? |fourth_entry[t] : third_valid[t];
-      back_token = finish_tiles[t] ? encode(fourth_entry[t]) : third_token[t];
+      kept_valid[0] = finish_tiles[t] ? second_valid[t] : holder_valid[t];
+      kept_token[0] = finish_tiles[t] ? second_token[t] : holder_token[t];
+      kept_valid[1] = finish_tiles[t] ? third_valid[t] : second_valid[t];
+      kept_token[1] = finish_tiles[t] ? third_token[t] : second_token[t];
+      kept_valid[2] = finish_tiles[t] ? fourth_valid[t] : third_valid[t];
+      kept_token[2] = finish_tiles[t] ? fourth_token[t] : third_token[t];
+      kept_valid[3] = finish_tiles[t] ? |fifth_entry[t] : fourth_valid[t];
+      kept_token[3] = finish_tiles[t] ? encode(fifth_entry[t]) : fourth_token[t];
 
       // Append the new token
       joining = opening & beat_mask[t];
-      holder_valid_next[t] = front_valid | joining;
-      holder_token_next[t] = front_valid ? front_token : tail;
-      second_valid_next[t] = front_valid & (middle_valid | joining);
-      second_token_next[t] = middle_valid ? middle_token : tail;
-      third_valid_next[t] = middle_valid & (back_valid | joining);
-      third_token_next[t] = back_valid ? back_token : tail;
+      holder_valid_next[t] = kept_valid[0] | joining;
+      holder_token_next[t] = kept_valid[0] ? kept_token[0] : tail;
+      second_valid_next[t] = kept_valid[0] & (kept_valid[1] | joining);
+      second_token_next[t] = kept_valid[1] ? kept_token[1] : tail;
+      third_valid_next[t] = kept_valid[1] & (kept_valid[2] | joining);
+      third_token_next[t] = kept_valid[2] ? kept_token[2] : tail;
+      fourth_valid_next[t] = kept_valid[2] & (kept_valid[3] | joining);
+      fourth_token_next[t] = kept_valid[3] ? kept_token[3] : tail;
     end
   end
 
@@ -546,6 +560,7 @@ module token_table
       holder_valid <= '0;
       second_valid <= '0;
       third_valid <= '0;
+      fourth_valid <= '0;
       entry_first <= '0;
       entry_near <= '0;
       oldest_unfinished <= '0;
@@ -576,10 +591,11 @@ module token_table
       holder_valid <= holder_valid_next;
       second_valid <= second_valid_next;
       third_valid <= third_valid_next;
+      fourth_valid <= fourth_valid_next;
       entry_first <= entry_first_next;
       entry_near <= entry_near_next;
       oldest_unfinished <= oldest_unfinished_next;
-      candidate_held <= |pick;
+      candidate_held <= candidate_kept | (|pick);
     end
   end
 
@@ -587,13 +603,20 @@ module token_table
     holder_token <= holder_token_next;
     second_token <= second_token_next;
     third_token <= third_token_next;
-    candidate_entry <= pick;
-    candidate_token <= encode(pick);
-    candidate_first <= |(pick & entry_first);
-    candidate_mask <= pick_mask;
-    candidate_start <= pick_start;
-    candidate_end <= pick_end;
-    candidate_closed <= pick_closed;
+    fourth_token <= fourth_token_next;
+    if (candidate_kept) begin
+      candidate_first <= |(candidate_entry & entry_first);
+      candidate_end <= kept_end;
+      candidate_closed <= kept_closed;
+    end else begin
+      candidate_entry <= pick;
+      candidate_token <= encode(pick);
+      candidate_first <= |(pick & entry_first);
+      candidate_mask <= pick_mask;
+      candidate_start <= pick_start;
+      candidate_end <= pick_end;
+      candidate_closed <= pick_closed;
+    end
   end
 
 endmodule
