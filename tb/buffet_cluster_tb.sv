@@ -2901,6 +2901,31 @@ module buffet_cluster_tb;
     wait_cycles(20);
     drain_all();
 
+    // Two tiles stalled with a read-ahead token each, then one-beat tokens N and M for the six idle tiles back to back.
+    // N's channel counts as first at once, so M still finds a read-ahead channel free and follows N without a gap.
+    // The stalled pair moves, so that every tile's standing counts.
+    for (int round = 0; round < 2; round++) begin
+      int stalled = 6 * round;
+      int idle = 2 - 2 * round;
+      $display("buffet_cluster_tb: cycle %0d two read-ahead channels busy, two one-beat tokens for the idle tiles", cycle);
+      for (int t = stalled; t < stalled + 2; t++)
+        add_token(1 << t, ENTRIES / 2 + 4);
+      for (int t = stalled; t < stalled + 2; t++)
+        add_token(1 << t, 4);
+      wait_sent();
+      wait_cycles(60);
+      last_word = model.tiles[idle].produced() + 1;
+      read_word(idle, 0, last_word);
+      read_word(idle, 1, last_word + 1);
+      wait_cycles(2);
+      add_token(~(8'h03 << stalled), 1);
+      add_token(~(8'h03 << stalled), 1);
+      wait_sent();
+      wait_idle(idle);
+      check_next_word(idle, last_word);
+      drain_all();
+    end
+
     // New first-in-line token beside a read-ahead channel, then a second-in-line token for tile 0. It must get
     // a read-ahead channel in the next cycle, so the change of token after the shrink costs no cycle.
     $display("buffet_cluster_tb: cycle %0d new first token beside a read-ahead channel, change of token on tile 0",
