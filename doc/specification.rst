@@ -553,6 +553,11 @@ against 22,000), which makes up the difference. ``ENTRIES`` stays at 32. At 34 e
 grows from four groups of eight entries to five and the tile synthesizes about 2,100 cells larger, which puts the cluster
 near 210,000, while 31 entries saved nothing after placement (record Setting ENTRIES).
 
+Run cluster-4 had ten channels and kept two holders of each tile in the token table. The eleventh channel, the third and
+fourth holders and the registered standing of each entry add 428 flops (5,675 against 5,247) and about 3,400 cells (10.5%
+of the cell area) to the top without its tiles and SRAMs, by a synthesis to ASAP7 RVT cells before placement. The cluster
+then comes to about 192,300 cells, 0.7% over the target.
+
 The first estimate of about 430 x 160 um took the tile die equal to its core and a top strip of about 60 um. With a
 60 um strip the die was 434.59 x 164.16 um, and the band between the tile tops and the 42 um SRAMs was 17 um tall. On
 global route of run cluster-9 that band could not carry the spine and the read buses east and west, since over the
