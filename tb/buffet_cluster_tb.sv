@@ -45,6 +45,7 @@ module buffet_cluster_tb;
   localparam int OFFSET_LIMIT = 1 << OFFSET_BITS;
   localparam int COUNT_LIMIT = (1 << COUNT_BITS) - 1;
   localparam int BIST_CYCLES = 10 * ROWS;
+  localparam int CHAIN_TOKENS = 8;
 
   // Clocks and resets
   logic clk = 0;
@@ -293,6 +294,7 @@ module buffet_cluster_tb;
   int producer_gap_percent = 0;
   int workload_length = 16;
   int workload_length_max = 0;
+  int workload_pair;
   bit [TILES-1:0] workload_masks[2] = '{8'h0f, 8'hf0};
   int workload_next = 0;
   bit [TILES-1:0] random_exclude = '0;
@@ -605,8 +607,10 @@ module buffet_cluster_tb;
   task automatic generate_beats();
     if (producer_mode == PRODUCER_WORKLOAD) begin
       while (beat_queue.size() < 64) begin
-        add_token(workload_masks[workload_next], (workload_length_max > workload_length) ?
-                  random.range(workload_length, workload_length_max) : workload_length);
+        if (workload_next == 0)
+          workload_pair = (workload_length_max > workload_length) ?
+                          random.range(workload_length, workload_length_max) : workload_length;
+        add_token(workload_masks[workload_next], (workload_length_max > workload_length) ? workload_pair : workload_length);
         workload_next = 1 - workload_next;
       end
     end
@@ -1361,6 +1365,22 @@ module buffet_cluster_tb;
                                 tile.readable_high[word], tile.readable_high[word + 1]));
   endfunction
 
+  // Check that the words of a chain became readable one per cycle, read port p of tile t holding word 2t + p
+  function automatic void check_chain(int base[TILES]);
+    int start = model.tiles[0].readable_high[base[0]];
+    string seen = "";
+    for (int word = 0; word < 2 * TILES; word++) begin
+      tile_model tile = model.tiles[word / 2];
+      int readable = tile.readable_high[base[word / 2] + word];
+      seen = {seen, $sformatf(" %0d", readable - start)};
+      if (tile.readable_low[base[word / 2] + word] != readable)
+        mismatch(cycle, $sformatf("bench: chain word %0d not timed exactly", word));
+      else if (readable != start + word)
+        mismatch(cycle, $sformatf("chain word %0d readable %0d cycles after word 0", word, readable - start));
+    end
+    $display("buffet_cluster_tb: chain words readable after word 0 in cycles%s", seen);
+  endfunction
+
   // Drain every tile and check that all credits come back
   task automatic drain_all(int limit = 20000);
     int start = cycle;
@@ -1562,7 +1582,8 @@ module buffet_cluster_tb;
   endtask
 
   // Full load with tokens of a range of lengths, each word read on both ports, updated and then shrunk
-  // The rates lower the worst ones given, and the sign-off goals judge them, so the testbench sets no bound here.
+  // The two tokens of each pair have the same length, so that every tile fills one word per cycle. The rates also
+  // lower the worst ones given, which the workload run prints as its figures.
   task automatic full_load(string name, int shortest, int longest, inout real worst_fill, inout real worst_read);
     int start_delay = 100;
     int warm_up = 2000;
@@ -1603,6 +1624,10 @@ module buffet_cluster_tb;
                   real'(reads_served[t] - reads_start[t]) / real'(window_length) : read_rate;
     $display("FIGURE fill_rate_%s %0.4f", name, fill_rate);
     $display("FIGURE read_rate_%s %0.4f", name, read_rate);
+    if (fill_rate < 0.99)
+      mismatch(cycle, $sformatf("%s: fill rate %0.4f below 0.99", name, fill_rate));
+    if (read_rate < 1.98)
+      mismatch(cycle, $sformatf("%s: read rate %0.4f below 1.98", name, read_rate));
     worst_fill = (fill_rate < worst_fill) ? fill_rate : worst_fill;
     worst_read = (read_rate < worst_read) ? read_rate : worst_read;
     workload_length = 16;
@@ -2858,6 +2883,7 @@ module buffet_cluster_tb;
     int slow_beats = 8;
     int measured;
     int last_word;
+    int chain_base[TILES];
 
     // Mixed one-beat and long tokens over all pairs (R1, R2)
     $display("buffet_cluster_tb: cluster_cases: mixed tokens over every bank pair");
@@ -2997,6 +3023,49 @@ module buffet_cluster_tb;
     wait_cycles(60);
     drain_all();
 
+    // Seven stalled tiles hold seven channels, and a second token for each of tiles 0 to READ_AHEAD asks to read
+    // ahead, so one of them waits. A one-beat token for idle tile 7 must still take the last channel at once.
+    $display("buffet_cluster_tb: cycle %0d seven tiles stalled, %0d read-ahead tokens, one beat for idle tile 7", cycle,
+             READ_AHEAD + 1);
+    for (int t = 0; t < TILES - 1; t++)
+      add_token(1 << t, ENTRIES / 2 + 4);
+    for (int t = 0; t <= READ_AHEAD; t++)
+      add_token(1 << t, 4);
+    wait_sent();
+    wait_cycles(60);
+    probes_first_in_line = 1;
+    add_token(8'h80, 1, 1);
+    wait_sent();
+    probes_first_in_line = 0;
+    wait_idle(7);
+    wait_cycles(20);
+    drain_all();
+
+    // Two tiles stalled with a read-ahead token each, then one-beat tokens N and M for the six idle tiles back to back.
+    // N's channel counts as first at once, so M still finds a read-ahead channel free and follows N without a gap.
+    // The stalled pair moves, so that every tile's standing counts.
+    for (int round = 0; round < 2; round++) begin
+      int stalled = 6 * round;
+      int idle = 2 - 2 * round;
+      $display("buffet_cluster_tb: cycle %0d two read-ahead channels busy, two one-beat tokens for the idle tiles", cycle);
+      for (int t = stalled; t < stalled + 2; t++)
+        add_token(1 << t, ENTRIES / 2 + 4);
+      for (int t = stalled; t < stalled + 2; t++)
+        add_token(1 << t, 4);
+      wait_sent();
+      wait_cycles(60);
+      last_word = model.tiles[idle].produced() + 1;
+      read_word(idle, 0, last_word);
+      read_word(idle, 1, last_word + 1);
+      wait_cycles(2);
+      add_token(~(8'h03 << stalled), 1);
+      add_token(~(8'h03 << stalled), 1);
+      wait_sent();
+      wait_idle(idle);
+      check_next_word(idle, last_word);
+      drain_all();
+    end
+
     // New first-in-line token beside a read-ahead channel, then a second-in-line token for tile 0. It must get
     // a read-ahead channel in the next cycle, so the change of token after the shrink costs no cycle.
     $display("buffet_cluster_tb: cycle %0d new first token beside a read-ahead channel, change of token on tile 0",
@@ -3083,6 +3152,23 @@ module buffet_cluster_tb;
                                 slow_beats));
     if (model.tiles[2].known >= model.tiles[2].produced())
       mismatch(cycle, "bench: draining tokens finished before the slow token");
+    drain_all();
+
+    // Chain of one-beat tokens to every tile, accepted back to back into idle tiles. The tiles take each word in
+    // the same cycle, so one read held on each port of each tile, read port p of tile t waiting for word 2t + p,
+    // shows the cycle in which every word of the chain becomes readable.
+    $display("buffet_cluster_tb: cycle %0d chain of %0d one-beat tokens to every tile", cycle, TILES);
+    for (int t = 0; t < TILES; t++) begin
+      chain_base[t] = model.tiles[t].produced();
+      for (int p = 0; p < 2; p++)
+        read_word(t, p, chain_base[t] + 2 * t + p);
+    end
+    wait_cycles(2);
+    for (int i = 0; i < TILES; i++)
+      add_token(8'hff, 1);
+    wait_sent();
+    wait_all_idle();
+    check_chain(chain_base);
     drain_all();
 
     // One-beat tokens alternating at full rate (second review, case 5)
