@@ -248,7 +248,7 @@ tile's south edge in the order read 0, read 1, update, shrink. The other pins li
    * - ``x_window``
      - in
      - ``COUNT_BITS``
-     - window in force, changes only while nothing is outstanding
+     - window in force, changes only while the tile holds no word and owes no credit
    * - ``x_gate_force``
      - in
      - 1
@@ -468,7 +468,7 @@ A write of 1 to an ``ERROR`` bit clears it, and a bit raised in the cycle it is 
 
 A ``WINDOWT`` write whose whole 32-bit value lies from 1 to E sets the requested window, and any other value is ignored and
 sets ``ERROR[24]``. The request takes effect in the first cycle in which tile T's credit counter equals the window in force,
-which is when nothing is outstanding. The counter then loads the new window, ``x_window`` follows, and the pending bit
+which is when the tile holds no word and owes no credit, though requests may wait. The counter then loads the new window, ``x_window`` follows, and the pending bit
 clears. A credit taken in that cycle counts against the new window.
 
 Where requests meet

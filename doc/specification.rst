@@ -277,7 +277,7 @@ request, so an access answered that way is not performed again.
 
 The register file is in the ``clk`` domain. It holds the window of each tile, the clock-gate overrides, the L2 and tile
 status, the error flags and the BIST status. Reads have no side effects. A window write takes effect once the tile's credit
-counter equals the window in force, which means that nothing is outstanding.
+counter equals the window in force, which means that the tile holds no word and owes no credit.
 
 Memory BIST
 ~~~~~~~~~~~

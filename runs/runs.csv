@@ -38,3 +38,5 @@ cluster-19,buffet_cluster,"cluster-18's trimmed top through the route repair sta
 cluster-20,buffet_cluster,"the flow of cluster-19 with 11 scan chains (one for each tile between its own ports, the top's clk flops split by x into two, reg_clk flops on one) and buffered ports on the stitched chains; placed tile views of the same flow",placed,0.001,0.000,0.004 ideal,0.10,not routed,5352.6,37295,cluster_scan_chains.rst
 tile-15,buffet_tile,"as tile-12; RTL with a register at the rst_n pin; die kept at the freeze outline; views of the derated arc stage; 6 threads",stopped in detailed route (superseded by tile-16),0.011 at global route,0.000 at global route,0.014 at global route,0,not routed,3040,22420,hold_buffers.rst
 tile-16,buffet_tile,"tile-15's placement; scan chain ordered by clock leaf at the tree stage; 4 threads to the tree, 8 after (RTL before the scan port buffers)","routed, final GDS and views (trial, not signed off)",0.011,0.000,0.011,0,0,2878.8,20556,hold_buffers.rst
+tile-17,buffet_tile,"RTL with read forwarding and held-request expiry (commit 40b586a); freeze outline; chain ordered by clock leaf; 8 threads; new machine, all stages","routed, final GDS and views; sign-off FAIL on static drop (VDD 0.402%)",0.028,0.000,0.012,0,0,2933.3,21053,tile_rebuild.rst
+tile-18,buffet_tile,"tile-17's placement; the clk pin's delay chain spread along a diagonal at the tree stage (commit 33aae58); 6 threads","SIGNOFF PASS after --record, 27 checks",0.027,0.000,0.013,0,0,2934.0,21062,tile_rebuild.rst

@@ -36,8 +36,9 @@ iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb sim/sram_fault_pkg.sv
   tests/four_state_tb.sv > "$work/compile.log" 2>&1
 status=$?
 
-# Accept only the known note on constant selects, which widens a process's sensitivity and changes no value
-known='sorry: constant selects in always_\* processes are not fully supported'
+# Accept only the known notes, which change no simulated value: constant selects widen a process's sensitivity, and
+# a for loop that doubles its step is only outside what Icarus itself would synthesize
+known='sorry: constant selects in always_\* processes are not fully supported|warning: A for statement step must be a simple binary \+/- to be synthesized in an always_comb process'
 grep -E "$known" "$work/compile.log" | sed -E "s/: sorry.*all bits in '([^']*)'.*/: process sensitive to all of \1/" | sort | uniq -c
 unexpected=$(grep -v -E "$known" "$work/compile.log")
 if [ -n "$unexpected" ]; then
