@@ -46,8 +46,9 @@ ps more optimistic at `rst_n` than the flat netlist. The view stage now times ea
 netlist and parasitics (runs/boundary_views.rst), and `make flat-timing` holds the views to the flat netlist within 5
 ps. The flat timing miss stays in `signoff/pending` until a top built on these views has been timed flat.
 
-The top on this RTL and tile-18's views is run cluster-21, started through global route at this commit (runs.csv);
-it has not been routed, so the top's sign-off, power, static drop, scan flush and flat timing have not been run on
+The top on this RTL and tile-18's views is run cluster-21 (runs.csv). It reached global route with no overflow, setup
+-0.003 ns at SS and hold -0.016 ns at FF (from `s4_up_valid` into tile 4), before the ECO stage's repair on extracted
+wires. It has not been routed, so the top's sign-off, power, static drop, scan flush and flat timing have not been run on
 this RTL. Its flow is cluster-19's with three differences: the tree stage orders the scan
 chains by clock leaf (runs/hold_buffers.rst), it steps past a clock buffer without an output net, and the final stage
 takes the trimmed top. The route repair stage that made cluster-19 from cluster-18 (`flow/cluster_reroute.tcl`,
@@ -106,8 +107,8 @@ bit 2 of rd1's slot distance at 1 where the tail has wrapped below the pointer. 
 exactly `ENTRIES`, which a held read never reaches, because a read stays in its check slot only while its entry is
 unfilled and leaves at a distance of 1. The top has no survivor. The figures are those of commit 56597ec. The mutant
 that sticks `update_first_error` at 0 in `request_order` cannot change the ports at 32 entries (specification, section
-The tile). The testbench's case for it runs at 24 and 40 entries with `make entries-bench`, where every run passed at
-commit 671ee29, before the distributor change; that the mutant fails `tile_cases` at 24 entries was seen before the forwarding change and has
+The tile). The testbench's case for it runs at 24 and 40 entries with `make entries-bench`, where every run passes at
+commit 814bbe5; that the mutant fails `tile_cases` at 24 entries was seen before the forwarding change and has
 not been run since (runs/entries_bench.rst).
 
 ## Repository
