@@ -3,10 +3,9 @@
 # by 0.005 ns at FF on 6, the port register skew by 5.6 ps, the clock slew on 6 pins and the slew at the input of one
 # far-load clock buffer. This stage repairs them on the extracted wires with as few cell changes as it can: threshold
 # swaps first, since an SLVT cell has the outline and pins of its RVT twin; then the clock pins and the hold buffers.
-# Every net is then routed again in detail on its kept guides. Routing only the changed nets, with the other wires
-# kept, stopped in its first iteration with DRT-1231 (no access point at a scan enable pin that no change touched)
-# after 26 minutes, about the time of a full first iteration (probe of run cluster-13). Since the new route moves
-# every wire, the swaps keep a wider setup margin: a full repair of cluster-11 moved setup from -0.070 to -0.190 ns.
+# The nets whose pins changed are then routed again, with every other wire kept where the router allows it. A full
+# new route moves every wire, so the swaps keep a wider setup margin: a full repair of cluster-11 moved setup from
+# -0.070 to -0.190 ns.
 # The port delays refer to the register nearest the mean clock arrival, which the constraints choose when they are
 # read. Read before the extracted wires, they chose a register 31 ps earlier at SS than the sign-off did on them, and
 # the repair of run cluster-15 saw the port paths 31 ps better than the sign-off and left 44 endpoints 42 ps short.
@@ -43,6 +42,7 @@ proc report_state { label } {
       [sta::worst_slack -min -scene $scene]]
   }
   puts "$label: $electrical electrical violations"
+  return $electrical
 }
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
@@ -267,6 +267,8 @@ puts "$swapped slew drivers swapped to SLVT"
 report_state swapped
 
 # Size up the cells of the paths still short of the margin, with no buffer added or taken out
+# The resizer's buffering builds each net's tree from its global route, and on the routed top of run cluster-21 it
+# stopped with RSZ-0074 on a net whose guides did not reach all its pins.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
 report_state sized
@@ -341,10 +343,15 @@ proc remove_spare_hold_buffers {} {
   return $removed
 }
 puts "[remove_spare_hold_buffers] hold buffers removed"
-report_state unbuffered
+set electrical [report_state unbuffered]
 
 # Repair the remaining slew and hold misses at both corners with buffers, keeping the setup margin
-repair_design
+# repair_design walks every net on its global route, and on the routed top of run cluster-21, with no slew,
+# capacitance or fanout over its limit, it stopped with RSZ-0074 on a three-pin net within two routing cells
+# (net14087), so it runs only where a limit is broken.
+if { $electrical > 0 } {
+  repair_design
+}
 repair_timing -hold -hold_margin 8 -setup_margin 0
 
 # Legalize only the new and the resized cells: every other cell is locked where it stands
@@ -381,22 +388,65 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $swapped cells swapped or resized, $added cells added, [expr {[dict size $masters] - $kept}] cells removed"
 
-# Route the nets whose pins changed or moved again globally, then every net in detail on the kept guides
-set touched 0
+# Route the nets whose pins changed or moved again, globally and then in detail, keeping every other wire
+set touched {}
 foreach net [$block getNets] {
   set name [$net getName]
   if { ![dict exists $signatures $name] || [dict get $signatures $name] != [net_signature $net] } {
-    incr touched
+    lappend touched $net
   }
 }
-puts "nets with changed pins: $touched"
+puts "nets with changed pins: [llength $touched]"
 global_route -end_incremental -congestion_report_file $reports/7_3_eco_congestion.rpt
-foreach net [$block getNets] {
+proc destroy_wire { net } {
   if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $reports/7_3_eco_drc.rpt -verbose 1
+foreach net $touched {
+  destroy_wire $net
+}
+
+# Where the router stops on a pin without an access point, take out the wires of that pin's net too and route again
+# A route of only the changed nets of run cluster-13 stopped so, after 26 minutes, at a scan enable pin that no change
+# had touched; that of run cluster-21 after 5 minutes at 14 threads, on a scan enable pin of a read-ahead channel, and
+# its second attempt went on past that point. After three such stops, or on any other stop, every wire is taken out and every net is routed again on
+# its kept guides, which took about as long as the first detailed route.
+set routed 0
+for { set attempt 0 } { $attempt < 3 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $reports/7_3_eco_drc.rpt -verbose 1 } message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    set routed 1
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  puts "detailed route stopped ($message), [expr {[llength $pins] / 2}] pins without an access point"
+  if { [llength $pins] == 0 } {
+    break
+  }
+  foreach { line pin } $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if { $inst == "NULL" } {
+      error "no instance of the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "taking out the wires of [$net getName] at $pin"
+    destroy_wire $net
+  }
+}
+if { !$routed } {
+  puts "routing every net again"
+  foreach net [$block getNets] {
+    destroy_wire $net
+  }
+  detailed_route -output_drc $reports/7_3_eco_drc.rpt -verbose 1
+}
 
 # Count the remaining markers and fail on any
 set markers 0
