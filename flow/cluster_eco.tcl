@@ -273,6 +273,92 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloni
   -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp
 report_state sized
 
+# Delay the clock gate of the registers that capture the worst setup miss at SS, one buffer at a time
+# After every cell of the token table's standing paths from tile 6's credit counter was SLVT, 31 standing registers
+# stayed up to 29.4 ps short at SS, while the paths from the table's registers kept at least 38 ps, and the worst hold
+# into them at FF, from registers behind the same gate, did not move with its clock. In a probe of run cluster-21, one
+# BUFx12 ahead of the table's gate brought setup to -11.5 ps and two to +6.7 ps (the new wires not annotated). A buffer
+# stays where the worst setup at SS improves and the worst hold at FF does not fall; the hold repair below then
+# covers the rest.
+proc clock_gate_of { cell } {
+  set inst [sta::sta_to_db_inst $cell]
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+    return ""
+  }
+  set net [$clock_pin getNet]
+  for { set depth 0 } { $depth < 12 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return $driver
+    }
+    if { ![string match BUF* $master] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+proc delay_clock_gate { gate name } {
+  global block
+  set clock [[$gate findITerm CLK] getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] $name]
+  lassign [$gate getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$gate findITerm CLK] disconnect
+  [$inst findITerm A] connect $clock
+  [$inst findITerm Y] connect $net
+  [$gate findITerm CLK] connect $net
+  return $inst
+}
+for { set step 0 } { $step < 6 } { incr step } {
+  set setup [sta::worst_slack -max -scene slow]
+  set hold [sta::worst_slack -min -scene fast]
+  if { $setup >= $setup_margin } {
+    break
+  }
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1] {
+    if { $worst == "" || [get_property $path slack] < [get_property $worst slack] } {
+      set worst $path
+    }
+  }
+  set endpoint [get_property $worst endpoint]
+  if { [$endpoint is_top_level_port] } {
+    break
+  }
+  set gate [clock_gate_of [$endpoint instance]]
+  if { $gate == "" } {
+    break
+  }
+  set clock [[$gate findITerm CLK] getNet]
+  set inst [delay_clock_gate $gate clock_skew_$step]
+  if { [sta::worst_slack -max -scene slow] <= $setup || [sta::worst_slack -min -scene fast] < $hold } {
+    set net [[$inst findITerm Y] getNet]
+    [$gate findITerm CLK] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    [$gate findITerm CLK] connect $clock
+    puts [format "no delay kept at %s" [$gate getName]]
+    break
+  }
+  puts [format "delayed %s by a buffer: setup %.1f ps at SS, hold %.1f ps at FF" [$gate getName] \
+    [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+}
+report_state skewed
+
 # Take out the hold buffers of the paths still short of the setup margin where the hold at FF keeps a margin without
 # them. The south read-valid inputs reached tiles 0 and 1 through two hold buffers each, laid by the earlier repairs,
 # and missed setup at SS by up to 11 ps; at FF they kept 58 to 66 ps of hold, where each buffer took about 8.5 ps at
