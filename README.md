@@ -15,7 +15,8 @@ the low bank of each pair mirrored, and the top's logic, under fill, in the 72 u
 
 ## Status
 
-The block is not signed off at this commit. The tile is, on the current RTL; the top has not been rebuilt on it.
+The block is not signed off at this commit. The tile is, on the current RTL; the top has been routed on it but not
+repaired to the end or signed off.
 
 The RTL was frozen at commit 29dbadf. Four changes have been made since, each from a report or a failing test and each
 with its row in doc/design_review.rst:
@@ -46,11 +47,19 @@ ps more optimistic at `rst_n` than the flat netlist. The view stage now times ea
 netlist and parasitics (runs/boundary_views.rst), and `make flat-timing` holds the views to the flat netlist within 5
 ps. The flat timing miss stays in `signoff/pending` until a top built on these views has been timed flat.
 
-The top on this RTL and tile-18's views is run cluster-21 (runs.csv). It reached global route with no overflow, setup
--0.003 ns at SS and hold -0.016 ns at FF (from `s4_up_valid` into tile 4), before the ECO stage's repair on extracted
-wires. It has not been routed, so the top's sign-off, power, static drop, scan flush and flat timing have not been run on
-this RTL. Its flow is cluster-19's with three differences: the tree stage orders the scan
-chains by clock leaf (runs/hold_buffers.rst), it steps past a clock buffer without an output net, and the final stage
+The top on this RTL and tile-18's views is run cluster-21 (runs.csv, runs/cluster_rebuild.rst). It was routed in
+detail with no router marker, after 3 h 33 min at 14 threads. On its extracted wires setup missed by 0.063 ns at SS
+(crossbar paths into tile 0's data registers, and the token table's standing registers fed from tile 6's credit
+counter) and hold by 0.0066 ns at FF. The ECO stage's swaps and sizing brought setup to -0.029 ns, with 31 standing
+registers short on paths whose cells were all SLVT; two buffers ahead of the token table's clock gate then brought it
+to +0.0067 ns, and 22 hold buffers brought hold at FF to +0.0062 ns, both before the ECO's detailed route and with
+its new wires not annotated. That route was stopped before it finished, so no ECO database exists, and the top's
+sign-off, power, static drop, scan flush and flat timing have not been run on this RTL.
+
+The top's flow is cluster-19's with these differences: the tree stage orders the scan chains by clock leaf
+(runs/hold_buffers.rst) and steps past a clock buffer without an output net; the ECO stage delays the clock gate of the
+registers that capture the worst setup miss, runs `repair_design` only where a limit is broken, and routes again only
+the changed nets, taking out the net of a pin that the router finds without an access point; and the final stage
 takes the trimmed top. The route repair stage that made cluster-19 from cluster-18 (`flow/cluster_reroute.tcl`,
 commit cd3a113) routes again only the net of cluster-18's one router marker, so it stays in the tree for that commit
 and is not part of the build.
