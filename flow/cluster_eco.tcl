@@ -3,9 +3,8 @@
 # by 0.005 ns at FF on 6, the port register skew by 5.6 ps, the clock slew on 6 pins and the slew at the input of one
 # far-load clock buffer. This stage repairs them on the extracted wires with as few cell changes as it can: threshold
 # swaps first, since an SLVT cell has the outline and pins of its RVT twin; then the clock pins and the hold buffers.
-# The nets whose pins changed are then routed again, with every other wire kept where the router allows it. A full
-# new route moves every wire, so the swaps keep a wider setup margin: a full repair of cluster-11 moved setup from
-# -0.070 to -0.190 ns.
+# Every net is then routed again in detail on its kept guides. Since the new route moves every wire, the swaps keep a
+# wider setup margin: a full repair of cluster-11 moved setup from -0.070 to -0.190 ns.
 # The port delays refer to the register nearest the mean clock arrival, which the constraints choose when they are
 # read. Read before the extracted wires, they chose a register 31 ps earlier at SS than the sign-off did on them, and
 # the repair of run cluster-15 saw the port paths 31 ps better than the sign-off and left 44 endpoints 42 ps short.
@@ -474,65 +473,25 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $swapped cells swapped or resized, $added cells added, [expr {[dict size $masters] - $kept}] cells removed"
 
-# Route the nets whose pins changed or moved again, globally and then in detail, keeping every other wire
-set touched {}
+# Route the nets whose pins changed or moved again globally, then every net in detail on the kept guides
+# Routes that kept the untouched wires did not save time: the router assigned tracks to every net's guides all the
+# same (448,241 wires on run cluster-21, against 448,180 in its first detailed route), and stopped with DRT-1231 at a
+# pin that no change had touched, a scan enable pin after 5 minutes on cluster-21 and after 26 minutes on cluster-13.
+set touched 0
 foreach net [$block getNets] {
   set name [$net getName]
   if { ![dict exists $signatures $name] || [dict get $signatures $name] != [net_signature $net] } {
-    lappend touched $net
+    incr touched
   }
 }
-puts "nets with changed pins: [llength $touched]"
+puts "nets with changed pins: $touched"
 global_route -end_incremental -congestion_report_file $reports/7_3_eco_congestion.rpt
-proc destroy_wire { net } {
+foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-foreach net $touched {
-  destroy_wire $net
-}
-
-# Where the router stops on a pin without an access point, take out the wires of that pin's net too and route again
-# A route of only the changed nets of run cluster-13 stopped so, after 26 minutes, at a scan enable pin that no change
-# had touched; that of run cluster-21 after 5 minutes at 14 threads, on a scan enable pin of a read-ahead channel, and
-# its second attempt went on past that point. After three such stops, or on any other stop, every wire is taken out and every net is routed again on
-# its kept guides, which took about as long as the first detailed route.
-set routed 0
-for { set attempt 0 } { $attempt < 3 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $reports/7_3_eco_drc.rpt -verbose 1 } message]
-  set log [utl::teeStringEnd]
-  if { !$failed } {
-    set routed 1
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  puts "detailed route stopped ($message), [expr {[llength $pins] / 2}] pins without an access point"
-  if { [llength $pins] == 0 } {
-    break
-  }
-  foreach { line pin } $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if { $inst == "NULL" } {
-      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
-    }
-    if { $inst == "NULL" } {
-      error "no instance of the pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "taking out the wires of [$net getName] at $pin"
-    destroy_wire $net
-  }
-}
-if { !$routed } {
-  puts "routing every net again"
-  foreach net [$block getNets] {
-    destroy_wire $net
-  }
-  detailed_route -output_drc $reports/7_3_eco_drc.rpt -verbose 1
-}
+detailed_route -output_drc $reports/7_3_eco_drc.rpt -verbose 1
 
 # Count the remaining markers and fail on any
 set markers 0

@@ -91,13 +91,15 @@ only where the worst setup at SS improves and the worst hold at FF does not fall
 it kept two buffers ahead of the table's gate, and before its detailed route the stage printed setup +6.7 ps at SS and,
 after 22 hold buffers, hold +6.2 ps at FF (new wires not annotated), with 72 changed nets.
 
-The stage's detailed route keeps every wire that no change touched. Its first attempt stopped after 5 minutes with
-DRT-1231 at ``u_distributor.g_channel[10].u_channel.read_line[4]$_DFFE_PP_/SE``, a pin that no change touched; the
-stage took out that pin's net (``net21242``) and started again, and the second attempt went on past that point with
-23,374 markers at 80% of its first pass, so it is not clearly shorter than routing every net again. That start was
+The stage's detailed route of commit 79c8ffe kept every wire that no change touched. Its first attempt stopped after
+5 minutes with DRT-1231 at ``u_distributor.g_channel[10].u_channel.read_line[4]$_DFFE_PP_/SE``, a pin that no change
+touched; the stage took out that pin's net (``net21242``) and started again, and the second attempt went on past that
+point with 23,374 markers at 80% of its first pass. Its track assignment handled 448,241 wires, against 448,180 in the
+first detailed route, so the router worked on every net's guides although the wires were kept. That start was
 stopped there by hand to free the machine for two probes of the repair steps (one of them the EST-0104 probe above).
-A fourth start, with the code of commit 79c8ffe, was stopped in its route to add the clock gate delay; the fifth,
-with the code of commit d467eb7, was in its detailed route when the run was stopped, so no ECO database was saved.
+A fourth start, with the code of commit 79c8ffe, was stopped in its route to add the clock gate delay, and a fifth,
+with the code of commit d467eb7, in its track assignment, so no ECO database was saved. The stage now takes out every
+wire again before its route, as before commit 79c8ffe.
 
 Not run
 -------

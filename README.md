@@ -58,9 +58,8 @@ sign-off, power, static drop, scan flush and flat timing have not been run on th
 
 The top's flow is cluster-19's with these differences: the tree stage orders the scan chains by clock leaf
 (runs/hold_buffers.rst) and steps past a clock buffer without an output net; the ECO stage delays the clock gate of the
-registers that capture the worst setup miss, runs `repair_design` only where a limit is broken, and routes again only
-the changed nets, taking out the net of a pin that the router finds without an access point; and the final stage
-takes the trimmed top. The route repair stage that made cluster-19 from cluster-18 (`flow/cluster_reroute.tcl`,
+registers that capture the worst setup miss and runs `repair_design` only where a limit is broken; and the final
+stage takes the trimmed top. The route repair stage that made cluster-19 from cluster-18 (`flow/cluster_reroute.tcl`,
 commit cd3a113) routes again only the net of cluster-18's one router marker, so it stays in the tree for that commit
 and is not part of the build.
 
