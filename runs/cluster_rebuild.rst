@@ -101,6 +101,14 @@ A fourth start, with the code of commit 79c8ffe, was stopped in its route to add
 with the code of commit d467eb7, in its track assignment, so no ECO database was saved. The stage now takes out every
 wire again before its route, as before commit 79c8ffe.
 
+A probe on the routed database, outside the build and at 14 threads, then took out the wires of 70 signal nets of two
+to six pins and of ``net21242``, kept their guides and cleared the guides of every other net. Track assignment then
+handled 441 wires, and the router's first pass took 11 minutes and left 612 markers (against 42,639 in the first
+detailed route); its second pass stood at 534 markers after 9.5 minutes when the probe was stopped. The same probe
+without taking out ``net21242`` stopped with DRT-1231 at the same pin, so that pin has no access point whenever the
+router starts on this routed database with that net's wire in place. Whether such a route converges, and how long it
+takes, is not known.
+
 Not run
 -------
 
@@ -120,3 +128,5 @@ What the next run needs
 * The crossbar paths into tile 0 lost about 65 ps from global route to the routed top; the swaps mended them, but
   their wires have not been examined.
 * A setup repair on the routed top that can add buffers, which RSZ-0074 stops today.
+* A route of only the changed nets, by clearing the other nets' guides as in the probe above, may take less than the
+  3.5 hours of a full route; it needs the DRT-1231 pin's net taken out as well.
