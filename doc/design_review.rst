@@ -126,8 +126,9 @@ described in the Buffet cluster specification, section Protocol model-check.
        compute array needs that word before it shrinks tile 0, the cluster deadlocks. Four stalled one-tile tokens also
        held all four channels.
      - serious
-     - Eleven channels. A token disjoint from every older unfinished token always gets a channel, and at most three
-       channels read ahead, so such a token never waits.
+     - Eleven channels. A token disjoint from every older unfinished token may always take a free channel, and a token
+       reads ahead only while the free channels, less the one it takes, still cover the tiles that no first-in-line
+       channel holds, so some channel is always free or first in line.
      - ``cluster_cases`` (blocked tile with idle tile), message model
    * - S2
      - A read held at an unfilled offset lets its port accept one more read, of a filled entry, which waits behind it.
@@ -141,8 +142,8 @@ described in the Buffet cluster specification, section Protocol model-check.
      - Two older channels draining long tokens read pair p in the two cycles after an isolated beat was written there. The
        new line was read two cycles late, and the beat became readable after 9 cycles against the limit of 8.
      - serious
-     - A channel with an empty buffer reading the line written in the previous cycle goes ahead of older channels. Only
-       one such line exists per cycle.
+     - A first-in-line channel with an empty buffer reading the line written in the previous cycle goes ahead of older
+       channels. Only one such line exists per cycle.
      - ``cluster_cases`` (isolated beat against two older channels), fill latency figure
    * - S4
      - The core acknowledged a register access and was reset before ``w_ack`` rose. It served the still-raised request
@@ -156,13 +157,17 @@ described in the Buffet cluster specification, section Protocol model-check.
      - The next token for the same tiles could start only after the current one had finished, so every change of token
        cost a cycle that full load never recovers. Tokens of 16 beats gave 32 words in 33 cycles, 0.97 beats per cycle.
        With read-ahead for second-in-line tokens only, two registered steps before a waiting token's channel and a cycle
-       lost between allocations from the token table, one-beat tokens gave 0.50 beats per cycle.
+       lost between allocations from the token table, one-beat tokens gave 0.50 beats per cycle. With read-ahead for
+       third-in-line tokens in at most three channels, lengths and masks that change from pair to pair gave 0.94.
      - serious
-     - A token reads ahead into a free channel while no tile of its mask belongs to more than two older unfinished tokens,
-       takes its channel in the cycle after it becomes eligible, and sends its first word in the cycle after the older
-       token's last. The token table allocates in consecutive cycles.
-     - ``workload`` (tokens of 16 beats, of one beat and of 2 to 8 beats), ``cluster_cases`` (back-to-back token change at
-       full rate, chain of one-beat tokens)
+     - Tokens read ahead in age order into free channels while the free channels, less the one taken, still cover the
+       tiles that no first-in-line channel holds. A token takes its channel in the cycle after it becomes eligible and
+       sends its first word in the cycle after the older tokens' last, and the token table allocates in consecutive
+       cycles. A fresh line goes ahead of older channels only for a first-in-line channel, and a streaming channel asks
+       for its next line a cycle early while its tiles hold two credits.
+     - ``workload`` (tokens of 16 beats, of one beat, of 2 to 8 and of 1 to 8 beats, and of 1 to 4 and of 2 to 8 beats
+       with masks that change from pair to pair), ``cluster_cases`` (back-to-back token change at full rate, chain of
+       one-beat tokens)
    * - S6
      - An idle tile with its root gate closed got no clock edge during a core reset. Head, tail and occupancy kept their
        values while the distributor's counter returned to 32, and 32 new words went into 22 free entries.

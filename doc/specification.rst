@@ -121,39 +121,46 @@ a token move in lockstep. It has eleven channels. A channel holds one token, the
 token and a read-ahead buffer of two lines (256 bits).
 
 A token is unfinished from its acceptance until all of its words have been sent. It is first in line when its mask is
-disjoint from the mask of every older unfinished token. It is near when no tile of its mask belongs to more than two older
-unfinished tokens, so a first-in-line token is near as well.
+disjoint from the mask of every older unfinished token. First-in-line tokens therefore have disjoint masks.
 
-At most one token per cycle is given a free channel. A first-in-line token may always take one. A near token that is not
-first in line may take one only while fewer than three channels hold tokens that are not first in line, and it then reads
-ahead. First-in-line tokens have disjoint masks, so at most eight exist at once. With eleven channels and at most three of
-them reading ahead, a first-in-line token never waits for a channel.
+At most one token per cycle is given a free channel. A first-in-line token may always take one. A token that is not
+first in line may take one only if the free channels, less the one it takes, still number at least the tiles that no
+first-in-line channel holds, since each first-in-line token that appears needs one of those tiles. It then reads ahead.
+While this holds, every waiting token is eligible and the oldest is served, so tokens read ahead in age order. With
+eleven channels, three read ahead while each first-in-line token holds one tile, and nine while two first-in-line tokens
+hold four tiles each. When a first-in-line token of several tiles finishes, more tiles can be left without a
+first-in-line channel than there are free channels. Read-ahead then stops until the count is met again, and a token that
+becomes first in line on those tiles can wait for a channel until another token finishes. Some channel is always free or
+held by a first-in-line token.
 
-The token whose first beat is in the north port register takes a channel at the end of that cycle if it is first in line.
-Otherwise the oldest eligible token waiting in the token table is served, and a token in the north port register that is
-near but not first in line comes after every eligible waiting token. The token table keeps the four oldest unfinished
-tokens of each tile and registers every entry's standing for the cycle ahead, and it registers its pick. A waiting token
-therefore takes its channel in the cycle after it becomes eligible, and the table can allocate in consecutive cycles.
+The token whose first beat is in the north port register takes a channel at the end of that cycle if it is first in
+line, or if read-ahead is allowed and no token waits in the token table. Otherwise the oldest eligible token waiting in
+the token table is served. The token table keeps the two oldest unfinished tokens of each tile, registers every entry's
+standing for the cycle ahead, and registers its pick. A waiting token therefore takes its channel in the cycle after it
+becomes eligible, and the table can allocate in consecutive cycles.
 
-A channel reads the lines of its token in order, each in one access to both banks of its pair at one row, once the line has
-been written and its buffer has room for it (a read in flight counts). It sends one word per cycle into the crossbar
-registers of all tiles in its mask when three conditions hold:
+A channel reads the lines of its token in order, each in one access to both banks of its pair at one row, once the line
+has been written and its buffer has room for it (a read in flight counts). A first-in-line channel counts its send slot
+as room already when the slot holds only its line's second word and every tile of its mask holds at least two L1
+credits, because that word then surely leaves in the next cycle, before a line granted in that cycle arrives. It sends
+one word per cycle into the crossbar registers of all tiles in its mask when three conditions hold:
 
 * it has the word, either buffered or arriving from the SRAM in that cycle through the buffer's bypass,
 * each tile of the mask holds an L1 credit,
 * its token is first in line.
 
-A token that read ahead therefore sends its first word in the cycle after the last word of the older token it overlaps, as
-long as its first line is in its buffer by then. A token becomes near at least four cycles before its first word is due,
-because each of the two older tokens ahead of it on a tile sends at least two words in between. It needs three of those
-cycles to take a channel and read its first line, so one is left for a late pair grant or a busy allocation slot, and a
-chain of one-beat tokens fills each tile at one word per cycle.
+A token that read ahead therefore sends its first word in the cycle after the last word of the older tokens it overlaps,
+as long as its first line is in its buffer by then, three cycles after it becomes eligible if its pair grants at once.
+At full load few tokens wait and two or more first-in-line tokens hold several tiles each, so read-ahead is allowed and
+each waiting token takes a channel as soon as it is the oldest. A chain of one-beat tokens fills each tile at one word
+per cycle.
 
-Each pair grants one access per cycle. The line write wins, then a channel with an empty buffer reading the line written in
-the previous cycle, then the oldest channel by token age. Only one line is written per cycle, so the second rule serves at
-most one channel, and it lets an isolated beat pass channels that are draining long tokens. A channel needs its pair only
-every second cycle, and its buffer makes up a cycle lost to arbitration. At full load one pair is written and one is read in
-an average cycle.
+Each pair grants one access per cycle. The line write wins, then a first-in-line channel with an empty buffer reading
+the line written in the previous cycle, then the oldest channel by token age. Only one line is written per cycle, so the
+second rule serves at most one channel, and it lets an isolated beat pass channels that are draining long tokens. A
+channel that reads ahead has no word due, so the second rule leaves it out. A streaming channel needs its pair only
+every second cycle and asks for it up to two cycles before the line is due, so a grant lost to the write and one lost to
+an older channel cost it no word. At full load one pair is written and one is read in an average cycle.
 
 The distributor keeps one L1 credit counter per tile, reset to the window in force (``ENTRIES``). A word takes a credit from
 each tile of its mask in the cycle it enters the crossbar registers, and ``x_credit_count`` adds credits back. For every
@@ -161,11 +168,13 @@ tile, the counter, the words in flight, the occupancy and the unreturned credits
 ``x_wake`` is high for a tile in each cycle in which a channel holds a token whose mask includes that tile, and for one
 cycle after that token finishes. It is therefore high at least one cycle before a word can reach the tile.
 
-A tile whose compute array stops shrinking stops its own tokens only. Lines and token entries retire in order, though, so
-every line written after that tile's oldest unsent line stays allocated, as does every token opened after its oldest
-unfinished token. After at most 1024 further lines or 15 further tokens the producer runs out of credits and every tile
-stops. The compute array must never make a tile's shrink wait for data that lies more than 1024 lines or 15 tokens further
-on in the stream.
+A tile whose compute array stops shrinking stops its own tokens only. Those tokens keep their channels, and read-ahead
+can give channels to more of them, but unless one of them holds all eight tiles at least one channel is left, so the
+other tiles go on, at worst one token at a time. Lines and token entries retire in order, though, so every line written
+after that tile's oldest unsent line stays allocated, as does every token opened after its oldest unfinished token.
+After at most 1024 further lines or 15 further tokens the producer runs out of credits and every tile stops. The compute
+array must never make a tile's shrink wait for data that lies more than 1024 lines or 15 tokens further on in the
+stream.
 
 The tile
 ~~~~~~~~
@@ -837,15 +846,15 @@ Protocol model-check
 The protocol is model-checked in two Murphi models, which ``make model`` runs with rumur outside CI, compiled with -O2 and
 stopped after 300 s. Both run at the smallest size at which requests collide.
 
-The message model has one rule per message or atomic step of a unit, in any order. A step that the hardware takes as soon as
-it can (line write, channel line read, retirement, channel allocation, window change) is taken inside the rule that enables
-it. The model has two tiles with L1s of two entries, an L2 of four lines, four token entries and four channels, two of
-which stand for the three read-ahead channels of the design, so that a token third in line can read ahead beside one second
-in line. The model has no timing, so reading ahead changes only when a channel is taken, and the count of states does not
-depend on it. It leaves out cycle timing, the north port register and its credit registers (credits go straight back to
-the producer), pair arbitration and the channel bypass (a channel reads a whole line in one step), the limit of one
-allocation per cycle, protocol errors at the north port and the tile's request ports. The producer in it obeys its
-credits.
+The message model has one rule per message or atomic step of a unit, in any order. A step that the hardware takes as
+soon as it can (line write, channel line read, retirement, channel allocation, window change) is taken inside the rule
+that enables it. The model has two tiles with L1s of two entries, an L2 of four lines, four token entries and four
+channels, two beyond one per tile as the design has three, so that two tokens can read ahead while each first-in-line
+channel holds one tile. The model has no timing, so reading ahead changes only when a channel is taken, and the count of
+states does not depend on it. It leaves out cycle timing, the north port register and its credit registers (credits go
+straight back to the producer), pair arbitration and the channel bypass (a channel reads a whole line in one step), the
+limit of one allocation per cycle, protocol errors at the north port and the tile's request ports. The producer in it
+obeys its credits.
 
 The tile pipeline model follows the tile cycle by cycle with an L1 of two entries, the window check, both slots of each port,
 the read and update order with the word a read takes from a waiting update, shrinks and the credit hold, and only the stalls and bypasses stated here. It leaves out the mux
@@ -862,9 +871,9 @@ versions count modulo 2, so a read that misses exactly two updates of its entry 
      - Last run
    * - Message
      - no line written while live or sent twice, no fill beyond the window, words in stream order and only to the tiles of
-       their token, credits that add up to the window and to the producer's counts, a first-in-line token never waiting
-       for a channel, read-ahead channels within their bound, and everything draining (a liveness property)
-     - no error, 2,505,438 states, 16,318,718 rules fired, 201 s on two threads
+       their token, credits that add up to the window and to the producer's counts, some channel always free or held by a
+       first-in-line token, and everything draining (a liveness property)
+     - no error, 2,505,438 states, 16,318,718 rules fired, 189 s on two threads
    * - Tile pipeline
      - every read returns the word that the stream and the update order give, forwarded or from the L1, no fill beyond
        the window, no entry refilled while a request points to it, no request accepted into a full slot, credits that add
@@ -876,8 +885,10 @@ Each model was also seen to fail. Twelve planted faults, among them a missing re
 wrap bit, no credit hold, a stale head snapshot and a window applied as soon as the L1 is empty, were each caught. Lines
 retired only with their whole token were caught by the liveness property alone. In the tile model with forwarding, a read
 that takes the older of two waiting updates' word and a read that ignores a waiting update each fail within a second.
-With two read-ahead channels but three channels in all, the message model found a first-in-line token waiting for a
-channel.
+With three channels given only to tokens that are not first in line, the message model found every channel held by such
+a token. The limit on reading ahead is not exercised by the message model: it gives a token a channel as soon as the token
+is accepted, in stream order, so with that limit removed and waiting tokens served youngest first it found no error, at
+three channels and at four.
 
 Decisions
 ~~~~~~~~~
@@ -886,8 +897,10 @@ The protocol rests on these decisions, some of which the tile model needed befor
 
 * Lines retire in order as soon as all tiles of their token have been sent both words, and a token entry retires when its
   token is closed and its last word is sent.
-* First-in-line tokens always get a channel, and at most three channels read ahead, each for a near token.
-* A read of the line written in the previous cycle, by a channel with an empty buffer, goes ahead of older channels.
+* A first-in-line token may always take a free channel. Any other token may take one only while the free channels, less
+  the one it takes, number at least the tiles that no first-in-line channel holds, and channels go to tokens in age order.
+* A read of the line written in the previous cycle, by a first-in-line channel with an empty buffer, goes ahead of older
+  channels.
 * A request keeps the pointer formed from its head snapshot, and a held request is rechecked by that pointer.
 * A read never waits for an update. It takes the word of the youngest older update of its entry that still waits in the
   update port.

@@ -6,15 +6,10 @@ const
   LINES: 4;
   TOKENS: 4;
 
-  -- Two read-ahead channels stand for the three of the full design, so that a
-  -- token third in line can read ahead beside one second in line. Two tiles
-  -- then need TILES + READ_AHEAD = 4 channels, and four tokens can fill them.
+  -- Two channels beyond one per tile stand for the three of the full design,
+  -- so that two tokens can read ahead while each first-in-line channel holds
+  -- one tile. Four tokens can fill the four channels.
   CHANNELS: 4;
-  READ_AHEAD: 2;
-
-  -- A token may read ahead while each tile of its mask belongs to fewer than
-  -- NEAR older unfinished tokens.
-  NEAR: 3;
 
   STAMPS: 2 * LINES;
   GHOST_WORDS: 2 * LINES + ENTRIES;
@@ -138,21 +133,29 @@ begin
   return forall t: tile_id do !tokens[k].mask[t] | holders(k, t) = 0 endforall;
 end;
 
-function near_in_line(k: token_index): boolean;
-begin
-  return forall t: tile_id do !tokens[k].mask[t] | holders(k, t) < NEAR endforall;
-end;
-
 -- Channel allocation
 
-function read_ahead_channels(): 0..CHANNELS;
+function free_channels(): 0..CHANNELS;
+var
+  n: 0..CHANNELS;
+begin
+  n := 0;
+  for c: channel_id do
+    if !channels[c].busy then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function first_channels(): 0..CHANNELS;
 var
   n: 0..CHANNELS;
 begin
   n := 0;
   for c: channel_id do
     if channels[c].busy then
-      if !first_in_line(channels[c].token) then
+      if first_in_line(channels[c].token) then
         n := n + 1;
       end;
     end;
@@ -160,6 +163,26 @@ begin
   return n;
 end;
 
+-- Tiles that a first-in-line channel holds
+function covered_tiles(): 0..TILES;
+var
+  n: 0..TILES;
+begin
+  n := 0;
+  for t: tile_id do
+    if exists c: channel_id do
+         channels[c].busy & tokens[channels[c].token].mask[t] & first_in_line(channels[c].token)
+       endexists then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- A token that is not first in line may take a channel only if the free
+-- channels, less the one it takes, still number at least the tiles that no
+-- first-in-line channel holds. Allocation serves the oldest eligible token, so
+-- read-ahead goes in age order.
 function eligible(k: token_index): boolean;
 begin
   if !unfinished(k) | tokens[k].assigned then
@@ -168,7 +191,7 @@ begin
   if first_in_line(k) then
     return true;
   end;
-  return near_in_line(k) & read_ahead_channels() < READ_AHEAD;
+  return free_channels() + covered_tiles() > TILES;
 end;
 
 function free_channel(): boolean;
@@ -619,13 +642,8 @@ invariant "producer line credits"
 invariant "producer token credits"
   token_credits + tokens_used = TOKENS;
 
-invariant "first in line never waits for a channel"
-  forall k: token_index do
-    !(unfinished(k) & !tokens[k].assigned & first_in_line(k)) | free_channel()
-  endforall;
-
-invariant "read-ahead channels bounded"
-  read_ahead_channels() <= READ_AHEAD;
+invariant "a channel is free or first in line"
+  free_channels() + first_channels() > 0;
 
 invariant "one channel per unfinished token"
   forall c: channel_id do

@@ -227,7 +227,6 @@ module buffet_cluster
   logic                                 accept_added;
   logic                                 accept_closing;
   logic                                 new_first;
-  logic                                 new_near;
   logic                                 new_first_next;
   logic [TOKEN_BITS-1:0]                new_rank;
   logic                                 readahead_free;
@@ -351,7 +350,6 @@ module buffet_cluster
     .tail_next         (tail_next),
     .open_token        (open_token),
     .new_first         (new_first),
-    .new_near          (new_near),
     .new_first_next    (new_first_next),
     .new_rank          (new_rank),
     .readahead_free    (readahead_free),
@@ -403,7 +401,6 @@ module buffet_cluster
     .beat_token        (beat_token),
     .open_token        (open_token),
     .new_first         (new_first),
-    .new_near          (new_near),
     .new_first_next    (new_first_next),
     .new_rank          (new_rank),
     .waiting_any       (waiting_any),

@@ -127,8 +127,8 @@ module buffet_tile
   end
 
   // Register the window at the edge
-  // The window only feeds the offset checks, and the top changes it only when nothing is outstanding, so a
-  // register on the free clock takes the spine delay off the checks without a gate enable of its own.
+  // The window only feeds the offset checks, and the top changes it only while the tile holds no word and owes no
+  // credit, so a register on the free clock takes the spine delay off the checks without a gate enable of its own.
   always_ff @(posedge clk) begin
     window_q <= x_window;
   end

@@ -36,6 +36,7 @@ module channel
   input  logic [TILES-1:0][TOKEN_BITS-1:0]     second_token,
   input  logic [TILES-1:0]                     finish_tiles,
   input  logic [TILES-1:0]                     credit_ready,
+  input  logic [TILES-1:0]                     credit_plenty,
 
   // Pair access
   output logic [PAIRS-1:0]                     read_request,
@@ -116,12 +117,15 @@ module channel
 
   // Check the credits
   logic credits_held;
+  logic credits_plenty;
 
   always_comb begin
     credits_held = 1'b1;
+    credits_plenty = 1'b1;
     for (int t = 0; t < TILES; t++) begin
       if (mask[t]) begin
         credits_held &= credit_ready[t];
+        credits_plenty &= credit_plenty[t];
       end
     end
   end
@@ -238,6 +242,22 @@ module channel
     end
   end
 
+  // Open a slot a cycle early
+  // A first-in-line channel whose send slot will hold only its line's second word, with two credits held on every
+  // tile of its mask, surely sends that word in the next cycle. A line granted then arrives in the cycle after, once
+  // the word has gone, so the slot may be asked for already. This gives a streaming channel two cycles of slack for
+  // its pair grant instead of one.
+  logic       vacating;
+  logic [1:0] slot_open;
+
+  assign vacating = valid & first & credits_plenty & (second_word ^ send);
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_open[s] = ~slot_full_kept[s] | (vacating & ((send_slot ^ line_done) == 1'(s)));
+    end
+  end
+
   // Judge the next request
   // The request, its pair and the fresh-line flag are registered so that the pair arbiter starts from flops.
   logic                 waiting_next;
@@ -249,8 +269,7 @@ module channel
 
   assign waiting_next = ~((unread_none & ~line_added) | (unread_one & ~line_added & granted));
   assign load_waiting = line_added | (load_lines != '0);
-  assign request_kept = valid & ~done & waiting_next
-                      & (granted ? ~slot_full_kept[~read_slot] : ~slot_full_kept[read_slot]);
+  assign request_kept = valid & ~done & waiting_next & (granted ? slot_open[~read_slot] : slot_open[read_slot]);
   assign request_next = load ? load_waiting : request_kept;
   assign fresh_next = line_added
                     & (load ? (load_lines == '0) : (unread_none & ~granted & request_kept & ~|slot_full_kept));

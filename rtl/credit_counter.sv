@@ -20,7 +20,8 @@ module credit_counter
   // Window
   input  logic [COUNT_BITS-1:0] window_request,
   output logic [COUNT_BITS-1:0] window_active,
-  output logic                  credit_ready
+  output logic                  credit_ready,
+  output logic                  credit_plenty
 );
 
   localparam logic [COUNT_BITS-1:0] FULL_WINDOW = COUNT_BITS'(ENTRIES);
@@ -44,12 +45,16 @@ module credit_counter
   assign pending = window_request != window_active;
   assign switching = pending & (available == window_active);
 
-  // Judge the next count and the ready flag
+  // Judge the next count and the ready flags
+  // The plenty flag says that at least two credits are held, so a word can go in the next cycle and in the one after
+  // whatever this one sends. It leaves out returns on their way and is low while a window change waits.
   logic [COUNT_BITS-1:0] count_next;
   logic                  ready_next;
+  logic                  plenty_next;
 
   assign count_next = switching ? window_request : available;
   assign ready_next = credit_valid | (count_next != COUNT_BITS'(send));
+  assign plenty_next = ~pending & (send ? (count_next > COUNT_BITS'(2)) : (count_next > COUNT_BITS'(1)));
 
   // Gate the counter
   logic counter_clk;
@@ -68,6 +73,7 @@ module credit_counter
       returned <= '0;
       window_active <= FULL_WINDOW;
       credit_ready <= 1'b1;
+      credit_plenty <= 1'b1;
     end else begin
       count <= count_next;
       returned <= credit_valid ? credit_count : '0;
@@ -75,6 +81,7 @@ module credit_counter
         window_active <= window_request;
       end
       credit_ready <= ready_next;
+      credit_plenty <= plenty_next;
     end
   end
 

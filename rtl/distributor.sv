@@ -24,7 +24,6 @@ module distributor
   input  logic [TOKEN_BITS-1:0]                 beat_token,
   input  logic [TOKEN_BITS-1:0]                 open_token,
   input  logic                                  new_first,
-  input  logic                                  new_near,
   input  logic                                  new_first_next,
   input  logic [TOKEN_BITS-1:0]                 new_rank,
   input  logic                                  waiting_any,
@@ -75,9 +74,9 @@ module distributor
   logic [CHANNELS-1:0]                  channel_load_possible;
   logic [CHANNELS-1:0][TILES-1:0]       channel_mask;
   logic [CHANNELS-1:0][TOKEN_BITS-1:0]  channel_rank;
-  logic [CHANNELS-1:0]                  channel_first;
   logic [CHANNELS-1:0][PAIRS-1:0]       channel_request;
   logic [CHANNELS-1:0]                  channel_fresh;
+  logic [CHANNELS-1:0]                  channel_first;
   logic [CHANNELS-1:0][ROW_BITS-1:0]    channel_row;
   logic [CHANNELS-1:0][PAIRS-1:0]       channel_grant;
   logic [CHANNELS-1:0][TILES-1:0]       channel_owner;
@@ -86,6 +85,7 @@ module distributor
   logic [CHANNELS-1:0][WORD_BITS-1:0]   channel_word;
   logic [CHANNELS-1:0]                  channel_send;
   logic [TILES-1:0]                     credit_ready;
+  logic [TILES-1:0]                     credit_plenty;
 
   // Regroup the channel signals by pair and by tile
   logic [PAIRS-1:0][CHANNELS-1:0]  request_by_pair;
@@ -120,21 +120,33 @@ module distributor
   end
 
   // Limit the read-ahead
-  localparam int WAITING_BITS = $clog2(CHANNELS + 1);
+  // A token that is not first in line may take a channel only if the free channels, less the one it takes, still number
+  // at least the tiles that no first-in-line channel holds. Each first-in-line token that appears needs one of those
+  // tiles, since first-in-line masks are disjoint.
+  localparam int COUNT_WIDTH = $clog2(CHANNELS + TILES + 1);
 
-  logic [CHANNELS-1:0]     channel_waiting;
-  logic [WAITING_BITS-1:0] waiting_count;
-
-  assign channel_waiting = channel_valid & ~channel_first;
+  logic [TILES-1:0]       covered;
+  logic [COUNT_WIDTH-1:0] covered_count;
+  logic [COUNT_WIDTH-1:0] free_count;
 
   always_comb begin
-    waiting_count = '0;
+    covered = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      waiting_count += WAITING_BITS'(channel_waiting[c]);
+      covered |= channel_owner[c];
+    end
+    covered_count = '0;
+    for (int t = 0; t < TILES; t++) begin
+      covered_count += COUNT_WIDTH'(covered[t]);
+    end
+    free_count = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!channel_valid[c]) begin
+        free_count += 1'b1;
+      end
     end
   end
 
-  assign readahead_free = waiting_count < WAITING_BITS'(READ_AHEAD);
+  assign readahead_free = free_count + covered_count > COUNT_WIDTH'(TILES);
 
   // Choose the token for a free channel
   // The read-ahead limit settles last, so the choice is factored around it.
@@ -153,7 +165,7 @@ module distributor
   assign candidate_sure = ~choose_new_first & candidate_valid & candidate_first;
   assign choose_candidate = candidate_sure | (~choose_new_first & candidate_valid & readahead_free);
   assign allocate_sure = choose_new_first | candidate_sure;
-  assign allocate_limited = ~choose_new_first & (candidate_valid | (opening & new_near));
+  assign allocate_limited = ~choose_new_first & (candidate_valid | (opening & ~waiting_any));
   assign channel_free = ~channel_valid;
   assign allocate = (allocate_sure | (allocate_limited & readahead_free)) & (|channel_free);
   assign allocate_new = allocate & ~choose_candidate;
@@ -231,6 +243,7 @@ module distributor
       .second_token   (second_token),
       .finish_tiles   (finish_tiles),
       .credit_ready   (credit_ready),
+      .credit_plenty  (credit_plenty),
       .read_request   (channel_request[c]),
       .read_fresh     (channel_fresh[c]),
       .read_row       (channel_row[c]),
@@ -278,6 +291,9 @@ module distributor
   end
 
   // Arbitrate each pair
+  // The write wins, then a first-in-line channel with an empty buffer reading the line written in the previous cycle,
+  // then the oldest channel by token age. A channel that reads ahead has no word due, so a fresh line does not put it
+  // ahead of the channels that send.
   for (genvar p = 0; p < PAIRS; p++) begin : g_arbiter
     logic [CHANNELS-1:0] asking;
     logic [CHANNELS-1:0] fresh;
@@ -287,7 +303,7 @@ module distributor
     logic [ROW_BITS-1:0] senior_row;
 
     assign asking = request_by_pair[p];
-    assign fresh = channel_fresh & asking;
+    assign fresh = channel_fresh & channel_first & asking;
     assign fresh_any = |fresh;
 
     always_comb begin
@@ -409,7 +425,8 @@ module distributor
       .credit_count  (credit_count[t]),
       .window_request(window_request[t]),
       .window_active (window_active[t]),
-      .credit_ready  (credit_ready[t])
+      .credit_ready  (credit_ready[t]),
+      .credit_plenty (credit_plenty[t])
     );
   end
 

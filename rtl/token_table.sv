@@ -21,7 +21,6 @@ module token_table
 
   // Standing of the token opened by the beat
   output logic                                  new_first,
-  output logic                                  new_near,
   output logic                                  new_first_next,
   output logic [TOKEN_BITS-1:0]                 new_rank,
 
@@ -75,10 +74,6 @@ module token_table
   // Order and standing
   logic [TOKEN_BITS-1:0]             head;
   logic [TOKEN_BITS-1:0]             tail;
-  logic [TILES-1:0]                  third_valid;
-  logic [TILES-1:0][TOKEN_BITS-1:0]  third_token;
-  logic [TILES-1:0]                  fourth_valid;
-  logic [TILES-1:0][TOKEN_BITS-1:0]  fourth_token;
   logic [TOKENS-1:0]                 oldest_unfinished;
 
   // Candidate
@@ -230,60 +225,39 @@ module token_table
   logic [TILES-1:0][TOKENS-1:0] holder_entry;
   logic [TILES-1:0][TOKENS-1:0] second_entry;
   logic [TILES-1:0][TOKENS-1:0] third_entry;
-  logic [TILES-1:0][TOKENS-1:0] fourth_entry;
-  logic [TILES-1:0][TOKENS-1:0] fifth_entry;
   logic [TOKENS-1:0][TILES-1:0] holder_tiles;
   logic [TOKENS-1:0][TILES-1:0] second_tiles;
-  logic [TOKENS-1:0][TILES-1:0] near_tiles;
-  logic [TOKENS-1:0][TILES-1:0] fourth_tiles;
   logic [TILES-1:0][TOKENS-1:0] mask_by_tile;
 
   for (genvar t = 0; t < TILES; t++) begin : g_holder
     for (genvar i = 0; i < TOKENS; i++) begin : g_entry
       assign holder_entry[t][i] = holder_valid[t] & (holder_token[t] == TOKEN_BITS'(i));
       assign second_entry[t][i] = second_valid[t] & (second_token[t] == TOKEN_BITS'(i));
-      assign third_entry[t][i] = third_valid[t] & (third_token[t] == TOKEN_BITS'(i));
-      assign fourth_entry[t][i] = fourth_valid[t] & (fourth_token[t] == TOKEN_BITS'(i));
       assign holder_tiles[i][t] = holder_entry[t][i];
       assign second_tiles[i][t] = second_entry[t][i];
-      assign near_tiles[i][t] = holder_entry[t][i] | second_entry[t][i] | third_entry[t][i];
-      assign fourth_tiles[i][t] = fourth_entry[t][i];
       assign mask_by_tile[t][i] = entry_mask[i][t];
     end
   end
 
-  // Find the fifth holder of each tile
+  // Find the third holder of each tile
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      fifth_entry[t] = oldest(entry_valid & entry_unfinished & mask_by_tile[t] & ~holder_entry[t] & ~second_entry[t]
-                              & ~third_entry[t] & ~fourth_entry[t], upper_part);
+      third_entry[t] = oldest(entry_valid & entry_unfinished & mask_by_tile[t] & ~holder_entry[t] & ~second_entry[t],
+                              upper_part);
     end
   end
 
   // Judge each entry's standing in the next cycle
-  // An entry is near when it is one of the three oldest holders of every tile of its mask, so no tile of its mask
-  // belongs to more than two older unfinished tokens. The standing is registered from the holders as they will stand
-  // after this cycle's finishes and new token, so the pick starts from flops and still sees a token in the cycle in
-  // which it becomes eligible. The fourth holder is registered too, so that this judgement needs no search.
+  // The standing is registered from the holders as they will stand after this cycle's finishes and new token, so the
+  // pick starts from flops and still sees a token in the cycle in which it becomes first in line.
   logic [TOKENS-1:0] entry_first;
-  logic [TOKENS-1:0] entry_near;
   logic [TOKENS-1:0] entry_first_next;
-  logic [TOKENS-1:0] entry_near_next;
   logic [TOKENS-1:0] entry_waiting;
-  logic              new_near_next;
 
   always_comb begin
-    new_near_next = 1'b1;
-    for (int t = 0; t < TILES; t++) begin
-      if (beat_mask[t]) begin
-        new_near_next &= ~third_valid[t] | (finish_tiles[t] & ~fourth_valid[t]);
-      end
-    end
     for (int i = 0; i < TOKENS; i++) begin
       entry_first_next[i] = insert_entry[i] ? new_first_next
                           : &(~entry_mask[i] | holder_tiles[i] | (finish_tiles & second_tiles[i]));
-      entry_near_next[i] = insert_entry[i] ? new_near_next
-                         : &(~entry_mask[i] | near_tiles[i] | (finish_tiles & fourth_tiles[i]));
     end
   end
 
@@ -292,16 +266,13 @@ module token_table
   // Judge the new token against every live one
   always_comb begin
     new_first = 1'b1;
-    new_near = 1'b1;
     new_first_next = 1'b1;
     for (int t = 0; t < TILES; t++) begin
       if (beat_mask[t]) begin
         new_first &= ~holder_valid[t];
-        new_near &= ~third_valid[t];
         new_first_next &= ~holder_valid[t] | (finish_tiles[t] & ~second_valid[t]);
       end
     end
-    new_near &= ~new_first;
   end
 
   // Find the entries older than the candidate
@@ -321,24 +292,23 @@ module token_table
   end
 
   // Pick the oldest eligible waiting token
-  // The candidate is registered, so a waiting token takes a channel in the cycle after it becomes eligible. The searches
-  // pass over the candidate, and the candidate is kept instead while it is not allocated and no eligible entry is
-  // older, so that the table can allocate in consecutive cycles. The allocation decision settles late, so it only
-  // selects between the kept candidate and the pick's fields at the candidate registers.
+  // Every waiting token is eligible while read-ahead is free, and only first-in-line tokens otherwise. The candidate is
+  // registered, so a waiting token takes a channel in the cycle after it becomes eligible. The searches pass over the
+  // candidate, and the candidate is kept instead while it is not allocated and no eligible entry is older, so that the
+  // table can allocate in consecutive cycles. The allocation decision settles late, so it only selects between the kept
+  // candidate and the pick's fields at the candidate registers.
   logic [TOKENS-1:0] eligible_first;
-  logic [TOKENS-1:0] eligible_near;
   logic [TOKENS-1:0] eligible;
   logic [TOKENS-1:0] pick_first;
-  logic [TOKENS-1:0] pick_near;
+  logic [TOKENS-1:0] pick_waiting;
   logic [TOKENS-1:0] pick;
   logic              candidate_kept;
 
   assign eligible_first = entry_waiting & entry_first;
-  assign eligible_near = entry_waiting & entry_near;
-  assign eligible = readahead_free ? eligible_near : eligible_first;
+  assign eligible = readahead_free ? entry_waiting : eligible_first;
   assign pick_first = oldest(eligible_first & ~candidate_entry, upper_part);
-  assign pick_near = oldest(eligible_near & ~candidate_entry, upper_part);
-  assign pick = readahead_free ? pick_near : pick_first;
+  assign pick_waiting = oldest(entry_waiting & ~candidate_entry, upper_part);
+  assign pick = readahead_free ? pick_waiting : pick_first;
   assign candidate_kept = ~allocate_candidate & (|(candidate_entry & eligible)) & ~|(eligible & candidate_older);
 
   // Find where each token ends
@@ -400,32 +370,24 @@ module token_table
     end
   end
 
-  // Track the four oldest holders of each tile
+  // Track the two oldest holders of each tile
   // A finishing token is first in line, so it is always the oldest holder of each tile of its mask.
   logic [TILES-1:0]                  holder_valid_next;
   logic [TILES-1:0][TOKEN_BITS-1:0]  holder_token_next;
   logic [TILES-1:0]                  second_valid_next;
   logic [TILES-1:0][TOKEN_BITS-1:0]  second_token_next;
-  logic [TILES-1:0]                  third_valid_next;
-  logic [TILES-1:0][TOKEN_BITS-1:0]  third_token_next;
-  logic [TILES-1:0]                  fourth_valid_next;
-  logic [TILES-1:0][TOKEN_BITS-1:0]  fourth_token_next;
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      logic [3:0]                 kept_valid;
-      logic [3:0][TOKEN_BITS-1:0] kept_token;
+      logic [1:0]                 kept_valid;
+      logic [1:0][TOKEN_BITS-1:0] kept_token;
       logic                       joining;
 
       // Drop the finishing holder
       kept_valid[0] = finish_tiles[t] ? second_valid[t] : holder_valid[t];
       kept_token[0] = finish_tiles[t] ? second_token[t] : holder_token[t];
-      kept_valid[1] = finish_tiles[t] ? third_valid[t] : second_valid[t];
-      kept_token[1] = finish_tiles[t] ? third_token[t] : second_token[t];
-      kept_valid[2] = finish_tiles[t] ? fourth_valid[t] : third_valid[t];
-      kept_token[2] = finish_tiles[t] ? fourth_token[t] : third_token[t];
-      kept_valid[3] = finish_tiles[t] ? |fifth_entry[t] : fourth_valid[t];
-      kept_token[3] = finish_tiles[t] ? encode(fifth_entry[t]) : fourth_token[t];
+      kept_valid[1] = finish_tiles[t] ? |third_entry[t] : second_valid[t];
+      kept_token[1] = finish_tiles[t] ? encode(third_entry[t]) : second_token[t];
 
       // Append the new token
       joining = opening & beat_mask[t];
@@ -433,10 +395,6 @@ module token_table
       holder_token_next[t] = kept_valid[0] ? kept_token[0] : tail;
       second_valid_next[t] = kept_valid[0] & (kept_valid[1] | joining);
       second_token_next[t] = kept_valid[1] ? kept_token[1] : tail;
-      third_valid_next[t] = kept_valid[1] & (kept_valid[2] | joining);
-      third_token_next[t] = kept_valid[2] ? kept_token[2] : tail;
-      fourth_valid_next[t] = kept_valid[2] & (kept_valid[3] | joining);
-      fourth_token_next[t] = kept_valid[3] ? kept_token[3] : tail;
     end
   end
 
@@ -559,10 +517,7 @@ module token_table
       retire_line_plus <= (LINE_BITS + 1)'(1);
       holder_valid <= '0;
       second_valid <= '0;
-      third_valid <= '0;
-      fourth_valid <= '0;
       entry_first <= '0;
-      entry_near <= '0;
       oldest_unfinished <= '0;
       candidate_held <= 1'b0;
     end else begin
@@ -590,10 +545,7 @@ module token_table
       endcase
       holder_valid <= holder_valid_next;
       second_valid <= second_valid_next;
-      third_valid <= third_valid_next;
-      fourth_valid <= fourth_valid_next;
       entry_first <= entry_first_next;
-      entry_near <= entry_near_next;
       oldest_unfinished <= oldest_unfinished_next;
       candidate_held <= candidate_kept | (|pick);
     end
@@ -602,8 +554,6 @@ module token_table
   always_ff @(posedge table_clk) begin
     holder_token <= holder_token_next;
     second_token <= second_token_next;
-    third_token <= third_token_next;
-    fourth_token <= fourth_token_next;
     if (candidate_kept) begin
       candidate_first <= |(candidate_entry & entry_first);
       candidate_end <= kept_end;

@@ -42,6 +42,9 @@ module buffet_cluster_tb;
     bit force_send;
   } beat_t;
 
+  // Masks of the two tokens of a workload pair
+  typedef bit [TILES-1:0] workload_pair_t[2];
+
   localparam int OFFSET_LIMIT = 1 << OFFSET_BITS;
   localparam int COUNT_LIMIT = (1 << COUNT_BITS) - 1;
   localparam int BIST_CYCLES = 10 * ROWS;
@@ -295,7 +298,8 @@ module buffet_cluster_tb;
   int workload_length = 16;
   int workload_length_max = 0;
   int workload_pair;
-  bit [TILES-1:0] workload_masks[2] = '{8'h0f, 8'hf0};
+  workload_pair_t workload_masks = '{8'h0f, 8'hf0};
+  bit workload_mix = 0;
   int workload_next = 0;
   bit [TILES-1:0] random_exclude = '0;
   bit long_token_done = 0;
@@ -603,13 +607,25 @@ module buffet_cluster_tb;
     return 0;
   endfunction
 
+  // Masks of a pair of complementary four-tile tokens, three ways of splitting the tiles
+  function automatic workload_pair_t mixed_pair(int split);
+    case (split)
+      0: return '{8'h0f, 8'hf0};
+      1: return '{8'h33, 8'hcc};
+      default: return '{8'h55, 8'haa};
+    endcase
+  endfunction
+
   // Keep the producer queue topped up
   task automatic generate_beats();
     if (producer_mode == PRODUCER_WORKLOAD) begin
       while (beat_queue.size() < 64) begin
-        if (workload_next == 0)
+        if (workload_next == 0) begin
           workload_pair = (workload_length_max > workload_length) ?
                           random.range(workload_length, workload_length_max) : workload_length;
+          if (workload_mix)
+            workload_masks = mixed_pair(random.below(3));
+        end
         add_token(workload_masks[workload_next], (workload_length_max > workload_length) ? workload_pair : workload_length);
         workload_next = 1 - workload_next;
       end
@@ -1574,17 +1590,22 @@ module buffet_cluster_tb;
     check_idle_status();
     $display("FIGURE workload_end_ns %0d", int'($realtime));
 
-    // Repeat with short tokens, and give the worst rates of the three
-    full_load("one_beat", 1, 1, fill_rate, read_rate);
-    full_load("two_to_eight", 2, 8, fill_rate, read_rate);
+    // Repeat with short tokens and with lengths and masks that change from pair to pair, and give the worst rates
+    full_load("one_beat", 1, 1, 0, fill_rate, read_rate);
+    full_load("two_to_eight", 2, 8, 0, fill_rate, read_rate);
+    full_load("one_to_eight", 1, 8, 0, fill_rate, read_rate);
+    full_load("mixed_one_to_four", 1, 4, 1, fill_rate, read_rate);
+    full_load("mixed_two_to_eight", 2, 8, 1, fill_rate, read_rate);
     $display("FIGURE fill_rate %0.4f", fill_rate);
     $display("FIGURE read_rate %0.4f", read_rate);
   endtask
 
   // Full load with tokens of a range of lengths, each word read on both ports, updated and then shrunk
-  // The two tokens of each pair have the same length, so that every tile fills one word per cycle. The rates also
+  // The two tokens of each pair have the same length and complementary masks, so that every tile fills one word per
+  // cycle. With mix set, each pair's masks are drawn from three ways of splitting the tiles in two. The rates also
   // lower the worst ones given, which the workload run prints as its figures.
-  task automatic full_load(string name, int shortest, int longest, inout real worst_fill, inout real worst_read);
+  task automatic full_load(string name, int shortest, int longest, bit mix, inout real worst_fill,
+                           inout real worst_read);
     int start_delay = 100;
     int warm_up = 2000;
     int window_length = 12000;
@@ -1593,9 +1614,10 @@ module buffet_cluster_tb;
     real fill_rate;
     real read_rate = 1.0e9;
 
-    $display("buffet_cluster_tb: cycle %0d full load: tokens of %0d to %0d beats to masks 0f and f0 alternating",
-             cycle, shortest, longest);
+    $display("buffet_cluster_tb: cycle %0d full load: tokens of %0d to %0d beats, %s", cycle, shortest, longest,
+             mix ? "each pair to masks 0f and f0, 33 and cc or 55 and aa" : "masks 0f and f0 alternating");
     workload_masks = '{8'h0f, 8'hf0};
+    workload_mix = mix;
     workload_next = 0;
     workload_length = shortest;
     workload_length_max = longest;
@@ -1632,6 +1654,7 @@ module buffet_cluster_tb;
     worst_read = (read_rate < worst_read) ? read_rate : worst_read;
     workload_length = 16;
     workload_length_max = 0;
+    workload_mix = 0;
     drain_all();
   endtask
 

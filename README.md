@@ -15,20 +15,20 @@ the low bank of each pair mirrored, and the top's logic, under fill, in the 72 u
 
 ## Status
 
-The block is not signed off at this commit. The tile is, on the current RTL; the top has been routed on it but not
-repaired to the end or signed off.
+The block is not signed off at this commit. The tile is, on the current RTL; the top has not yet been laid out on it.
 
 The RTL was frozen at commit 29dbadf. Four changes have been made since, each from a report or a failing test and each
-with its row in doc/design_review.rst:
+with its row in the design review:
 
 - The reset into each tile passes through a copy register in the top and a register at the tile's pin (row C4, from
   cluster-19's flat timing miss).
 - The scan ports are 11 chains, one for each tile between its own ports and three for the top (row C5).
 - A read takes the word of an older update of its entry that still waits in the update port, and a request held in
   its check slot beyond a window that comes into force leaves as an offset error (rows M1, M2 and C3).
-- A token may take a channel and read ahead while no tile of its mask belongs to more than two older unfinished
-  tokens, in three read-ahead channels among eleven, and waiting tokens take channels one cycle after they become
-  eligible, in consecutive cycles (rows S1 and S5).
+- Tokens read ahead in age order while the free channels, less the one taken, still cover the tiles that no
+  first-in-line channel holds, and waiting tokens take channels one cycle after they become eligible, in consecutive
+  cycles. A fresh line goes first only to a first-in-line channel, and a streaming channel asks for its next line a
+  cycle early while its tiles hold two credits (rows S1, S3 and S5).
 
 With them the testbench meets every function target in the table, including full load with one-beat tokens.
 
@@ -47,13 +47,15 @@ ps more optimistic at `rst_n` than the flat netlist. The view stage now times ea
 netlist and parasitics (runs/boundary_views.rst), and `make flat-timing` holds the views to the flat netlist within 5
 ps. The flat timing miss stays in `signoff/pending` until a top built on these views has been timed flat.
 
-The top on this RTL and tile-18's views is run cluster-21 (runs.csv, runs/cluster_rebuild.rst). It was routed in
-detail with no router marker, after 3 h 33 min at 14 threads. On its extracted wires setup missed by 0.063 ns at SS
+Run cluster-21 built the top on the RTL of commit 56597ec and tile-18's views (runs.csv, runs/cluster_rebuild.rst).
+The distributor has changed since (runs/distribution_rates.rst), so that layout does not show this commit's top; run
+cluster-22 builds the top on this RTL. Cluster-21 was routed in detail with no router marker, after 3 h 33 min at 14
+threads. On its extracted wires setup missed by 0.063 ns at SS
 (crossbar paths into tile 0's data registers, and the token table's standing registers fed from tile 6's credit
 counter) and hold by 0.0066 ns at FF. The ECO stage's swaps and sizing brought setup to -0.029 ns, with 31 standing
 registers short on paths whose cells were all SLVT; two buffers ahead of the token table's clock gate then brought it
 to +0.0067 ns, and 22 hold buffers brought hold at FF to +0.0062 ns, both before the ECO's detailed route and with
-its new wires not annotated. That route was stopped before it finished, so no ECO database exists, and the top's
+its new wires not annotated. That route was stopped before it finished, so no ECO database exists. The top's
 sign-off, power, static drop, scan flush and flat timing have not been run on this RTL.
 
 The top's flow is cluster-19's with these differences: the tree stage orders the scan chains by clock leaf
@@ -77,12 +79,12 @@ extracted; the ECO stage reads the constraints again on the extracted wires (run
 | hold slack at FF, top | at least 0 at sign-off | +0.0073 ns | cluster-19 | cd3a113 |
 | placed cells, eight tiles and the top | about 191,000 | tile 21,062 routed (signoff placed_cells), 889 of them hold buffers; top 49,167 instances routed (signoff placed_cells), 10,482 of them named as hold buffers, on the RTL before the four changes | tile-18, cluster-19 | 56597ec, cd3a113 |
 | `ENTRIES` | 24 to 40 | 32 | runs/entries_sizing.rst | 64bca8f |
-| fill at the north port to readable | at most 8 cycles | 6 | bench, all runs | 56597ec |
-| read request to data | at most 4 cycles | 4 | bench, all runs | 56597ec |
-| beats accepted per cycle at full load | at least 0.99 | 0.9997, with 2 to 8 beats (1.0000 with one beat and with 16 beats) | bench, workload | 56597ec |
-| reads per cycle, slowest tile, full load | at least 1.98 | 2.0000 with each load | bench, workload | 56597ec |
-| lines and branches covered | 90% | 100% and 100% at both levels | coverage | 56597ec |
-| mutants caught, all and control | 85% and 70% | top 100% and 100%, tile 96.7% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only lock,design,bench,coverage,mutants` at each level | 56597ec |
+| fill at the north port to readable | at most 8 cycles | 6 | bench, all runs | this commit |
+| read request to data | at most 4 cycles | 4 | bench, all runs | this commit |
+| beats accepted per cycle at full load | at least 0.99 | 0.9995, with 1 to 4 beats and masks drawn for each pair (0.9997 to 1.0000 with the other five loads) | bench, workload | this commit |
+| reads per cycle, slowest tile, full load | at least 1.98 | 2.0000 with each load | bench, workload | this commit |
+| lines and branches covered | 90% | 100% and 100% at both levels | coverage | this commit (top), 56597ec (tile) |
+| mutants caught, all and control | 85% and 70% | top 100% and 100% (30 and 20 caught, 2 and 3 proved equivalent), tile 96.7% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only lock,design,bench,coverage,mutants` at each level | this commit (top), 56597ec (tile) |
 | tile utilization at RTL freeze | 58% | 57.9% synthesized at the freeze, 69.4% routed in tile-18 | tile-12, tile-18 | bfefbd1, 56597ec |
 | SLVT share of cells | at most 32% | tile 3.6%, top 7.3%, block 4.3% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 99.4% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
@@ -96,13 +98,14 @@ bound holds for each: a read takes the word of an older update of its entry that
 the model-check found (design review rows M1 and M2) return in 4 cycles. A window lowered under a held request turns
 that request into an offset error, so the tile stays live (row C3).
 
-The full-load rates are the worst of the workload run's three loads, with tokens of 16 beats, of one beat and of 2 to
-8 beats, alternating between masks 0x0F and 0xF0, and the testbench bounds each load at 0.99 and 1.98 as well. The
-16-beat load is measured over 4,000 cycles, the other two over 12,000 cycles after 2,000 of warm-up. The two tokens of
-each pair in the random-length load have the same length, so that every tile fills one word per cycle, as full load
-requires. With a length drawn for each token, the tiles do not fill one word per cycle, and trial runs of that load
-(seeds 1 to 5, outside the testbench's runs) gave 0.979 to 0.988 beats per cycle, where a distributor limited only by
-the 16 token credits would give 0.988 to 0.996 on the same streams.
+The full-load rates are the worst of the workload run's six loads: tokens of 16 beats, of one beat, of 2 to 8 and of
+1 to 8 beats alternating between masks 0x0F and 0xF0, and tokens of 1 to 4 and of 2 to 8 beats whose pair of masks is
+drawn for each pair from 0x0F and 0xF0, 0x33 and 0xCC, and 0x55 and 0xAA. The testbench bounds each load at 0.99 and
+1.98 as well. The 16-beat load is measured over 4,000 cycles, the others over 12,000 cycles after 2,000 of warm-up.
+The two tokens of each pair have the same length, so that every tile fills one word per cycle, as full load requires.
+Seeds 2 to 4 of the same run, outside the testbench's runs, gave 0.9987 beats per cycle or more in every load
+(runs/distribution_rates.rst). With a length drawn for each token, the tiles do not fill one word per cycle; trial runs
+of that load gave 0.979 to 0.988 beats per cycle on the RTL of commit 56597ec and have not been run on this RTL.
 
 The mutants run of both levels passes its limits. The tile's sign-off also runs the tile's own testbench
 (`tb/buffet_tile_tb.sv`), which drives the tile's pins and offers words without `x_wake` to see the root gate close
@@ -113,7 +116,8 @@ binds at a release. At the top the same mutant changes no output, because the di
 every word, so no testbench of the top can catch it, and the mutants check proves it. The tile's one survivor sticks
 bit 2 of rd1's slot distance at 1 where the tail has wrapped below the pointer. That changes only a distance of
 exactly `ENTRIES`, which a held read never reaches, because a read stays in its check slot only while its entry is
-unfilled and leaves at a distance of 1. The top has no survivor. The figures are those of commit 56597ec. The mutant
+unfilled and leaves at a distance of 1. The top has no survivor. The tile's figures are those of commit 56597ec and the
+top's those of this commit. The mutant
 that sticks `update_first_error` at 0 in `request_order` cannot change the ports at 32 entries (specification, section
 The tile). The testbench's case for it runs at 24 and 40 entries with `make entries-bench`, where every run passes at
 commit 814bbe5; that the mutant fails `tile_cases` at 24 entries was seen before the forwarding change and has
