@@ -127,8 +127,8 @@ described in the Buffet cluster specification, section Protocol model-check.
        held all four channels.
      - serious
      - Eleven channels. A token disjoint from every older unfinished token may always take a free channel, and a token
-       reads ahead only while the free channels, less the one it takes, still cover the tiles that no first-in-line
-       channel holds, so some channel is always free or first in line.
+       reads ahead only while at least two channels are free, so one is always left for a token that becomes first in
+       line.
      - ``cluster_cases`` (blocked tile with idle tile), message model
    * - S2
      - A read held at an unfilled offset lets its port accept one more read, of a filled entry, which waits behind it.
@@ -160,10 +160,9 @@ described in the Buffet cluster specification, section Protocol model-check.
        lost between allocations from the token table, one-beat tokens gave 0.50 beats per cycle. With read-ahead for
        third-in-line tokens in at most three channels, lengths and masks that change from pair to pair gave 0.94.
      - serious
-     - Tokens read ahead in age order into free channels while the free channels, less the one taken, still cover the
-       tiles that no first-in-line channel holds. A token takes its channel in the cycle after it becomes eligible and
-       sends its first word in the cycle after the older tokens' last, and the token table allocates in consecutive
-       cycles. A fresh line goes ahead of older channels only for a first-in-line channel, and a streaming channel asks
+     - Tokens read ahead in age order into free channels while at least two are free. A token takes its channel in the
+       cycle after it becomes eligible and sends its first word in the cycle after the older tokens' last, and the token
+       table allocates in consecutive cycles. A fresh line goes ahead of older channels only for a first-in-line channel, and a streaming channel asks
        for its next line a cycle early while its tiles hold two credits.
      - ``workload`` (tokens of 16 beats, of one beat, of 2 to 8 and of 1 to 8 beats, and of 1 to 4 and of 2 to 8 beats
        with masks that change from pair to pair), ``cluster_cases`` (back-to-back token change at full rate, chain of

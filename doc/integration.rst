@@ -454,7 +454,7 @@ list of open items gives each miss with its figure. The items below bear on inte
    * - Item
      - State
    * - Top clock tree, routing, GDS and views
-     - not built on this RTL; run cluster-22 builds it. The last top routed to GDS with views written is run
+     - not built on this RTL; run cluster-23 builds it. The last top routed to GDS with views written is run
        cluster-19, on an earlier RTL
    * - Cluster insertion delay
      - 640.7 ps at SS and 419.9 ps at FF, the mean of the top's registers on extracted wires (run cluster-19, the

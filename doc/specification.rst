@@ -124,14 +124,10 @@ A token is unfinished from its acceptance until all of its words have been sent.
 disjoint from the mask of every older unfinished token. First-in-line tokens therefore have disjoint masks.
 
 At most one token per cycle is given a free channel. A first-in-line token may always take one. A token that is not
-first in line may take one only if the free channels, less the one it takes, still number at least the tiles that no
-first-in-line channel holds, since each first-in-line token that appears needs one of those tiles. It then reads ahead.
-While this holds, every waiting token is eligible and the oldest is served, so tokens read ahead in age order. With
-eleven channels, three read ahead while each first-in-line token holds one tile, and nine while two first-in-line tokens
-hold four tiles each. When a first-in-line token of several tiles finishes, more tiles can be left without a
-first-in-line channel than there are free channels. Read-ahead then stops until the count is met again, and a token that
-becomes first in line on those tiles can wait for a channel until another token finishes. Some channel is always free or
-held by a first-in-line token.
+first in line may take one only while at least two are free, so that one is left for a token that becomes first in line,
+and it then reads ahead. While two are free, every waiting token is eligible and the oldest is served, so tokens read
+ahead in age order, in up to ten channels. A token that becomes first in line after another first-in-line token took the
+last free channel waits until a token finishes. Some channel is always free or held by a first-in-line token.
 
 The token whose first beat is in the north port register takes a channel at the end of that cycle if it is first in
 line, or if read-ahead is allowed and no token waits in the token table. Otherwise the oldest eligible token waiting in
@@ -151,9 +147,8 @@ one word per cycle into the crossbar registers of all tiles in its mask when thr
 
 A token that read ahead therefore sends its first word in the cycle after the last word of the older tokens it overlaps,
 as long as its first line is in its buffer by then, three cycles after it becomes eligible if its pair grants at once.
-At full load few tokens wait and two or more first-in-line tokens hold several tiles each, so read-ahead is allowed and
-each waiting token takes a channel as soon as it is the oldest. A chain of one-beat tokens fills each tile at one word
-per cycle.
+At full load few tokens wait and channels are free, so each waiting token takes a channel as soon as it is the oldest. A
+chain of one-beat tokens fills each tile at one word per cycle.
 
 Each pair grants one access per cycle. The line write wins, then a first-in-line channel with an empty buffer reading
 the line written in the previous cycle, then the oldest channel by token age. Only one line is written per cycle, so the
@@ -169,12 +164,11 @@ tile, the counter, the words in flight, the occupancy and the unreturned credits
 cycle after that token finishes. It is therefore high at least one cycle before a word can reach the tile.
 
 A tile whose compute array stops shrinking stops its own tokens only. Those tokens keep their channels, and read-ahead
-can give channels to more of them, but unless one of them holds all eight tiles at least one channel is left, so the
-other tiles go on, at worst one token at a time. Lines and token entries retire in order, though, so every line written
-after that tile's oldest unsent line stays allocated, as does every token opened after its oldest unfinished token.
-After at most 1024 further lines or 15 further tokens the producer runs out of credits and every tile stops. The compute
-array must never make a tile's shrink wait for data that lies more than 1024 lines or 15 tokens further on in the
-stream.
+can give channels to more of them, but it always leaves one free, so the other tiles go on, at worst one token at a
+time. Lines and token entries retire in order, though, so every line written after that tile's oldest unsent line stays
+allocated, as does every token opened after its oldest unfinished token. After at most 1024 further lines or 15 further
+tokens the producer runs out of credits and every tile stops. The compute array must never make a tile's shrink wait for
+data that lies more than 1024 lines or 15 tokens further on in the stream.
 
 The tile
 ~~~~~~~~
@@ -849,12 +843,11 @@ stopped after 300 s. Both run at the smallest size at which requests collide.
 The message model has one rule per message or atomic step of a unit, in any order. A step that the hardware takes as
 soon as it can (line write, channel line read, retirement, channel allocation, window change) is taken inside the rule
 that enables it. The model has two tiles with L1s of two entries, an L2 of four lines, four token entries and four
-channels, two beyond one per tile as the design has three, so that two tokens can read ahead while each first-in-line
-channel holds one tile. The model has no timing, so reading ahead changes only when a channel is taken, and the count of
-states does not depend on it. It leaves out cycle timing, the north port register and its credit registers (credits go
-straight back to the producer), pair arbitration and the channel bypass (a channel reads a whole line in one step), the
-limit of one allocation per cycle, protocol errors at the north port and the tile's request ports. The producer in it
-obeys its credits.
+channels, two beyond one per tile as the design has three. The model has no timing, so reading ahead changes only when a
+channel is taken, and the count of states does not depend on it. It leaves out cycle timing, the north port register and
+its credit registers (credits go straight back to the producer), pair arbitration and the channel bypass (a channel
+reads a whole line in one step), the limit of one allocation per cycle, protocol errors at the north port and the tile's
+request ports. The producer in it obeys its credits.
 
 The tile pipeline model follows the tile cycle by cycle with an L1 of two entries, the window check, both slots of each port,
 the read and update order with the word a read takes from a waiting update, shrinks and the credit hold, and only the stalls and bypasses stated here. It leaves out the mux
@@ -873,7 +866,7 @@ versions count modulo 2, so a read that misses exactly two updates of its entry 
      - no line written while live or sent twice, no fill beyond the window, words in stream order and only to the tiles of
        their token, credits that add up to the window and to the producer's counts, some channel always free or held by a
        first-in-line token, and everything draining (a liveness property)
-     - no error, 2,505,438 states, 16,318,718 rules fired, 189 s on two threads
+     - no error, 2,505,438 states, 16,318,718 rules fired, 165 s on two threads
    * - Tile pipeline
      - every read returns the word that the stream and the update order give, forwarded or from the L1, no fill beyond
        the window, no entry refilled while a request points to it, no request accepted into a full slot, credits that add
@@ -897,8 +890,8 @@ The protocol rests on these decisions, some of which the tile model needed befor
 
 * Lines retire in order as soon as all tiles of their token have been sent both words, and a token entry retires when its
   token is closed and its last word is sent.
-* A first-in-line token may always take a free channel. Any other token may take one only while the free channels, less
-  the one it takes, number at least the tiles that no first-in-line channel holds, and channels go to tokens in age order.
+* A first-in-line token may always take a free channel. Any other token may take one only while at least two are free,
+  and channels go to tokens in age order.
 * A read of the line written in the previous cycle, by a first-in-line channel with an empty buffer, goes ahead of older
   channels.
 * A request keeps the pointer formed from its head snapshot, and a held request is rechecked by that pointer.

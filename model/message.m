@@ -6,9 +6,8 @@ const
   LINES: 4;
   TOKENS: 4;
 
-  -- Two channels beyond one per tile stand for the three of the full design,
-  -- so that two tokens can read ahead while each first-in-line channel holds
-  -- one tile. Four tokens can fill the four channels.
+  -- Two channels beyond one per tile stand for the three of the full design.
+  -- Four tokens can fill the four channels.
   CHANNELS: 4;
 
   STAMPS: 2 * LINES;
@@ -163,26 +162,9 @@ begin
   return n;
 end;
 
--- Tiles that a first-in-line channel holds
-function covered_tiles(): 0..TILES;
-var
-  n: 0..TILES;
-begin
-  n := 0;
-  for t: tile_id do
-    if exists c: channel_id do
-         channels[c].busy & tokens[channels[c].token].mask[t] & first_in_line(channels[c].token)
-       endexists then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
--- A token that is not first in line may take a channel only if the free
--- channels, less the one it takes, still number at least the tiles that no
--- first-in-line channel holds. Allocation serves the oldest eligible token, so
--- read-ahead goes in age order.
+-- A token that is not first in line may take a channel only while at least two
+-- are free, so that one is always left for a token that becomes first in line.
+-- Allocation serves the oldest eligible token, so read-ahead goes in age order.
 function eligible(k: token_index): boolean;
 begin
   if !unfinished(k) | tokens[k].assigned then
@@ -191,7 +173,7 @@ begin
   if first_in_line(k) then
     return true;
   end;
-  return free_channels() + covered_tiles() > TILES;
+  return free_channels() > 1;
 end;
 
 function free_channel(): boolean;

@@ -20,7 +20,7 @@ package buffet_pkg;
   localparam int TOKENS = 16;
   localparam int TOKEN_BITS = 4;
 
-  // Eight first-in-line tokens at most, plus three channels that read ahead while each of them holds one tile
+  // One channel for each tile and three more for tokens that read ahead
   localparam int READ_AHEAD = 3;
   localparam int CHANNELS = TILES + READ_AHEAD;
 

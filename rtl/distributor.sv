@@ -120,33 +120,19 @@ module distributor
   end
 
   // Limit the read-ahead
-  // A token that is not first in line may take a channel only if the free channels, less the one it takes, still number
-  // at least the tiles that no first-in-line channel holds. Each first-in-line token that appears needs one of those
-  // tiles, since first-in-line masks are disjoint.
-  localparam int COUNT_WIDTH = $clog2(CHANNELS + TILES + 1);
-
-  logic [TILES-1:0]       covered;
-  logic [COUNT_WIDTH-1:0] covered_count;
-  logic [COUNT_WIDTH-1:0] free_count;
-
+  // A token that is not first in line may take a channel only while at least two are free, so that one is always left
+  // for a token that becomes first in line.
   always_comb begin
-    covered = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      covered |= channel_owner[c];
-    end
-    covered_count = '0;
-    for (int t = 0; t < TILES; t++) begin
-      covered_count += COUNT_WIDTH'(covered[t]);
-    end
-    free_count = '0;
+    logic seen;
+    seen = 1'b0;
+    readahead_free = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (!channel_valid[c]) begin
-        free_count += 1'b1;
+        readahead_free |= seen;
+        seen = 1'b1;
       end
     end
   end
-
-  assign readahead_free = free_count + covered_count > COUNT_WIDTH'(TILES);
 
   // Choose the token for a free channel
   // The read-ahead limit settles last, so the choice is factored around it.

@@ -58,14 +58,20 @@ tile waited 2,040 cycles behind a stalled tile's tokens), and the final RTL was 
   at 0.9987 or more at seeds 1 to 3. This is the change kept. With the fresh-line priority for every channel, the
   early request alone gave 0.9928 to 0.9940 for drawn masks with 2 to 8 beats.
 
-The kept read-ahead limit lets a token that is not first in line take a channel while the free channels, less the one
-it takes, still number at least the tiles that no first-in-line channel holds (specification, section Distribution).
-At full load two first-in-line tokens hold four tiles each, so any free channel may read ahead.
+The first limit kept (commit c07e587) let a token that is not first in line take a channel while the free channels, less
+the one it took, still numbered at least the tiles that no first-in-line channel held. At full load two first-in-line
+tokens hold four tiles each, so any free channel could read ahead. The top built on it (run cluster-22) placed its clock
+tree with setup at -0.063 ns at SS and ended global route's repair at -0.080 ns, against -0.003 ns for cluster-21, with
+the worst paths running from the channels' ``valid`` flags through the count of free channels and tiles into the
+channels' ``unread`` counts and the token table's candidate registers. The limit is now that at least two channels are
+free, which leaves one for a token that becomes first in line and needs no count; cluster-22 was stopped during global
+route, and run cluster-23 builds the top on the new limit. At full load at least two channels are free whenever a token
+waits, so the rates below are the same with either limit.
 
 Results of the kept RTL
 -----------------------
 
-The workload run of the kept RTL, at seeds 1 (the testbench's run) to 4:
+The workload run of the kept RTL (the limit of at least two free channels), at seeds 1 (the testbench's run) to 4:
 
 =====  =========  ========  =========  ==========  ==============  ==============  ===============
 seed   16 beats   1 beat    2 to 8     1 to 8      1 to 4, drawn   2 to 8, drawn   reads, slowest
@@ -77,10 +83,17 @@ seed   16 beats   1 beat    2 to 8     1 to 8      1 to 4, drawn   2 to 8, drawn
 =====  =========  ========  =========  ==========  ==============  ==============  ===============
 
 Fill to readable stays at 6 cycles and read request to data at 4. The testbench's twelve runs pass on the kept RTL,
-also at 40 entries (``scripts/entries_bench.sh 40``), where the workload run's six loads gave 0.9990 beats per cycle
-at worst (2 to 8 beats between 0x0F and 0xF0).
+also at 40 entries (``scripts/entries_bench.sh 40``, with the testbench before the case below), where the workload
+run's six loads gave 0.9990 beats per cycle at worst (2 to 8 beats between 0x0F and 0xF0).
 
-The message model-check with the new allocation rule passed (2,505,438 states, 189 s on two threads). With three
+The mutants check on the kept RTL let one mutant survive: the fresh-line flag of channel 6 inverted, which lets a
+streaming first-in-line channel take a pair ahead of an isolated beat's fresh read. ``cluster_cases`` now sends
+isolated beats to tile 7 while tiles 0 to 6 stream a token each in channels 0 to 6. A copy of the RTL with channel 6's
+fresh flag inverted at the pair arbiter fails that case (a word of tile 6 read from the wrong row), and the RTL passes
+it. The next mutants run caught every mutant of the top's own logic.
+
+The message model-check with the allocation rule of at least two free channels passed (2,505,438 states, 165 s on two
+threads; with the first limit kept, 189 s). With three
 channels and channels given only to tokens that are not first in line, it failed its invariant that some channel is
 free or first in line. With the read-ahead limit removed and waiting tokens served youngest first it passed at three
 and at four channels, because the model allocates each token at once when it is accepted (specification, section

@@ -3148,6 +3148,25 @@ module buffet_cluster_tb;
     probes_first_in_line = 0;
     drain_all();
 
+    // Isolated beats to tile 7 against seven streaming channels, one on each of tiles 0 to 6. A streaming channel
+    // that took the fresh-line priority for a line it had not just seen written would take the pair from an isolated
+    // beat's fresh read, and the beat would be late or read from another row.
+    $display("buffet_cluster_tb: cycle %0d isolated beats against seven streaming channels", cycle);
+    for (int t = 0; t < TILES - 1; t++)
+      add_token(1 << t, 96);
+    wait_sent();
+    wait_cycles(100);
+    for (int t = 0; t < TILES - 1; t++)
+      tile_mode[t] = MODE_STREAM;
+    probes_first_in_line = 1;
+    for (int i = 0; i < 20; i++) begin
+      wait_cycles(8 + i % 3);
+      add_token(8'h80, 1, 1);
+    end
+    wait_cycles(60);
+    probes_first_in_line = 0;
+    drain_all();
+
     // Slow token for tile 7 in channel 3, beside three draining channels. Each later beat finds the channel
     // holding its token with an empty buffer, and must still be readable after 6 cycles.
     $display("buffet_cluster_tb: cycle %0d slow token to tile 7 against three draining channels", cycle);

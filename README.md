@@ -25,9 +25,8 @@ with its row in the design review:
 - The scan ports are 11 chains, one for each tile between its own ports and three for the top (row C5).
 - A read takes the word of an older update of its entry that still waits in the update port, and a request held in
   its check slot beyond a window that comes into force leaves as an offset error (rows M1, M2 and C3).
-- Tokens read ahead in age order while the free channels, less the one taken, still cover the tiles that no
-  first-in-line channel holds, and waiting tokens take channels one cycle after they become eligible, in consecutive
-  cycles. A fresh line goes first only to a first-in-line channel, and a streaming channel asks for its next line a
+- Tokens read ahead in age order while at least two channels are free, and waiting tokens take channels one cycle
+  after they become eligible, in consecutive cycles. A fresh line goes first only to a first-in-line channel, and a streaming channel asks for its next line a
   cycle early while its tiles hold two credits (rows S1, S3 and S5).
 
 With them the testbench meets every function target in the table, including full load with one-beat tokens.
@@ -48,8 +47,9 @@ netlist and parasitics (runs/boundary_views.rst), and `make flat-timing` holds t
 ps. The flat timing miss stays in `signoff/pending` until a top built on these views has been timed flat.
 
 Run cluster-21 built the top on the RTL of commit 56597ec and tile-18's views (runs.csv, runs/cluster_rebuild.rst).
-The distributor has changed since (runs/distribution_rates.rst), so that layout does not show this commit's top; run
-cluster-22 builds the top on this RTL. Cluster-21 was routed in detail with no router marker, after 3 h 33 min at 14
+The distributor has changed since (runs/distribution_rates.rst), so that layout does not show this commit's top. Run
+cluster-22, on an intermediate read-ahead limit, was stopped during global route at -0.080 ns; run cluster-23 builds
+the top on this RTL. Cluster-21 was routed in detail with no router marker, after 3 h 33 min at 14
 threads. On its extracted wires setup missed by 0.063 ns at SS
 (crossbar paths into tile 0's data registers, and the token table's standing registers fed from tile 6's credit
 counter) and hold by 0.0066 ns at FF. The ECO stage's swaps and sizing brought setup to -0.029 ns, with 31 standing
@@ -84,7 +84,7 @@ extracted; the ECO stage reads the constraints again on the extracted wires (run
 | beats accepted per cycle at full load | at least 0.99 | 0.9995, with 1 to 4 beats and masks drawn for each pair (0.9997 to 1.0000 with the other five loads) | bench, workload | this commit |
 | reads per cycle, slowest tile, full load | at least 1.98 | 2.0000 with each load | bench, workload | this commit |
 | lines and branches covered | 90% | 100% and 100% at both levels | coverage | this commit (top), 56597ec (tile) |
-| mutants caught, all and control | 85% and 70% | top 100% and 100% (30 and 20 caught, 2 and 3 proved equivalent), tile 96.7% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only lock,design,bench,coverage,mutants` at each level | this commit (top), 56597ec (tile) |
+| mutants caught, all and control | 85% and 70% | top 96.7% and 100% (29 of 30 and 20 of 20 caught; the survivor is the tile's `busy` mutant below, whose proof stopped at its time limit in this run), tile 96.7% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only lock,design,bench,coverage,mutants` at each level | this commit (top), 56597ec (tile) |
 | tile utilization at RTL freeze | 58% | 57.9% synthesized at the freeze, 69.4% routed in tile-18 | tile-12, tile-18 | bfefbd1, 56597ec |
 | SLVT share of cells | at most 32% | tile 3.6%, top 7.3%, block 4.3% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 99.4% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
@@ -116,8 +116,9 @@ binds at a release. At the top the same mutant changes no output, because the di
 every word, so no testbench of the top can catch it, and the mutants check proves it. The tile's one survivor sticks
 bit 2 of rd1's slot distance at 1 where the tail has wrapped below the pointer. That changes only a distance of
 exactly `ENTRIES`, which a held read never reaches, because a read stays in its check slot only while its entry is
-unfilled and leaves at a distance of 1. The top has no survivor. The tile's figures are those of commit 56597ec and the
-top's those of this commit. The mutant
+unfilled and leaves at a distance of 1. At the top the `busy` mutant was proved equivalent at commit c07e587; at this
+commit its proof stopped at the check's 20 s limit while the machine also ran the top's layout, so it counts as the top's
+one survivor. The tile's figures are those of commit 56597ec and the top's those of this commit. The mutant
 that sticks `update_first_error` at 0 in `request_order` cannot change the ports at 32 entries (specification, section
 The tile). The testbench's case for it runs at 24 and 40 entries with `make entries-bench`, where every run passes at
 commit 814bbe5; that the mutant fails `tile_cases` at 24 entries was seen before the forwarding change and has
