@@ -442,10 +442,10 @@ to about nine of them in the round trip cost no rate. The 1024 line credits leav
 Status
 ------
 
-The block is not signed off. The tile passes the sign-off on this RTL (run tile-18), but the top has not been laid out
-on it: the last top that passed, run cluster-19, was built on an earlier RTL, and flat timing across the two levels
-failed there. The README, section Status, lists the targets against their latest measured results, and the sign-off's
-list of open items gives each miss with its figure. The items below bear on integration.
+The block is not signed off. The tile passes the sign-off on this RTL (run tile-18), but the top on it has been built
+through its clock tree only: the last top that passed, run cluster-19, was built on an earlier RTL, and flat timing
+across the two levels failed there. The README, section Status, lists the targets against their latest measured results,
+and the sign-off's list of open items gives each miss with its figure. The items below bear on integration.
 
 .. list-table::
    :header-rows: 1
@@ -454,8 +454,8 @@ list of open items gives each miss with its figure. The items below bear on inte
    * - Item
      - State
    * - Top clock tree, routing, GDS and views
-     - not built on this RTL; run cluster-23 builds it. The last top routed to GDS with views written is run
-       cluster-19, on an earlier RTL
+     - on this RTL, run cluster-23 through its clock tree; not routed. The last top routed to GDS with views written
+       is run cluster-19, on an earlier RTL
    * - Cluster insertion delay
      - 640.7 ps at SS and 419.9 ps at FF, the mean of the top's registers on extracted wires (run cluster-19, the
        flow's final report)

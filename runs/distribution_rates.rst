@@ -98,3 +98,27 @@ channels and channels given only to tokens that are not first in line, it failed
 free or first in line. With the read-ahead limit removed and waiting tokens served youngest first it passed at three
 and at four channels, because the model allocates each token at once when it is accepted (specification, section
 Protocol model-check).
+
+Top on the kept RTL (run cluster-23)
+------------------------------------
+
+Run cluster-23 builds the top from commit 4d6f43f's RTL on tile-18's views (the tile's synthesis of this RTL gives
+tile-18's netlist, so its stages stand), with the flow of commit 24e01a8 at 14 threads. Figures from the stage logs in
+``build/buffet_cluster/logs``, beside cluster-22's on the first limit kept:
+
+===================  ===========================================  ===========================================
+stage                cluster-22 (commit c07e587)                  cluster-23 (commit 4d6f43f)
+===================  ===========================================  ===========================================
+synthesis            34,758 instances at floorplan                35,623 instances at floorplan
+placement            setup -0.038 ns (channels' ``unread``)       setup +0.001 ns, TNS 0
+clock tree           setup -0.063 ns, TNS -7.390 ns at SS;        setup -0.021 ns, TNS -0.105 ns at SS (22
+                     hold +0.005 ns at FF                         endpoints, worst channel 3's ``closing``);
+                                                                  hold -0.005 ns at FF (tile 0's
+                                                                  ``s_up_valid`` pin); 5,623 hold buffers;
+                                                                  delay loop of 18 steps
+global route         repair stopped at -0.080 ns                  running when this record was written
+===================  ===========================================  ===========================================
+
+The placed top is in ``runs/buffet_cluster_place.png``: the top's logic in the middle of the 72 um strip between the
+SRAM pairs, the eight tiles along the south edge. Detailed route, the ECO, trim, final, views and sign-off of the top
+have not been run on this RTL.
