@@ -94,12 +94,17 @@ module north_port
 
   // Judge the beat
   // Only registered state and a few gates lie behind the port, because the network leaves less than half a cycle.
+  // The mask judges only a token's first beat, so the channels' flags for a later beat wait on the valid and the last
+  // flag alone, and each pair's write on the valid and the drop, each at the last gate.
   logic tokens_full;
   logic lines_full;
   logic mask_zero;
   logic token_drop;
   logic keep;
   logic store;
+  logic later_open;
+  logic added_open;
+  logic [PAIRS-1:0] pair_open;
 
   assign tokens_full = (tokens_held == (TOKEN_BITS + 1)'(TOKENS))
                      | (opening & (tokens_held == (TOKEN_BITS + 1)'(TOKENS - 1)));
@@ -108,8 +113,16 @@ module north_port
   assign token_drop = expect_first ? (tokens_full | mask_zero) : dropping;
   assign keep = accept & ~token_drop;
   assign store = keep & ~lines_full;
-  assign accept_added = store & ~expect_first;
-  assign accept_closing = keep & ~expect_first & n_fill_last;
+  assign later_open = n_fill_ready & ~expect_first & ~dropping;
+  assign added_open = later_open & ~lines_full;
+  assign accept_added = n_fill_valid & added_open;
+  assign accept_closing = (n_fill_valid & n_fill_last) & later_open;
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      pair_open[p] = n_fill_ready & ~lines_full & (write_line[PAIR_BITS-1:0] == PAIR_BITS'(p));
+    end
+  end
 
   // Gate the north port register
   logic beat_clk;
@@ -138,7 +151,7 @@ module north_port
       beat_line <= write_line;
       beat_line_plus <= write_line + 1'b1;
       for (int p = 0; p < PAIRS; p++) begin
-        write_pair[p] <= store & (write_line[PAIR_BITS-1:0] == PAIR_BITS'(p));
+        write_pair[p] <= (n_fill_valid & ~token_drop) & pair_open[p];
       end
       error_set[0] <= keep & lines_full;
       error_set[1] <= accept & expect_first & tokens_full;
