@@ -2,9 +2,10 @@
 # The routed top of run cluster-13 missed sign-off by small margins: setup by 0.065 ns at SS on 147 endpoints, hold
 # by 0.005 ns at FF on 6, the port register skew by 5.6 ps, the clock slew on 6 pins and the slew at the input of one
 # far-load clock buffer. This stage repairs them on the extracted wires with as few cell changes as it can: threshold
-# swaps first, since an SLVT cell has the outline and pins of its RVT twin; then the clock pins and the hold buffers.
-# Every net is then routed again in detail on its kept guides. Since the new route moves every wire, the swaps keep a
-# wider setup margin: a full repair of cluster-11 moved setup from -0.070 to -0.190 ns.
+# swaps first, since an SLVT cell has the outline and pins of its RVT twin, and where the swaps alone meet setup and
+# hold the route is kept; otherwise the clock pins, sizing and the hold buffers follow, and every net is routed again
+# in detail on its kept guides. Since that route moves every wire, the setup swaps keep a wider margin: a full repair
+# of cluster-11 moved setup from -0.070 to -0.190 ns.
 # The port delays refer to the register nearest the mean clock arrival, which the constraints choose when they are
 # read. Read before the extracted wires, they chose a register 31 ps earlier at SS than the sign-off did on them, and
 # the repair of run cluster-15 saw the port paths 31 ps better than the sign-off and left 44 endpoints 42 ps short.
@@ -63,8 +64,6 @@ foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
 
-# The resizer's moves below report each changed net to the global router
-global_route -start_incremental
 
 # Swap a cell of the timing graph to its SLVT twin, or return 0 where it has none
 proc swap_threshold { cell } {
@@ -85,6 +84,147 @@ if { ![swap_threshold $beat_gate] } {
   error "no SLVT twin of the beat clock gate"
 }
 puts "swapped the beat clock gate to [[[sta::sta_to_db_inst $beat_gate] getMaster] getName]"
+
+
+# Swap the cells of the paths within 20 ps of missing setup at SS to SLVT, the slowest first, until the swapped delay
+# covers the shortfall four times over, in passes until none is left
+# The capturing register counts as a stage too: the SLVT scan register's setup time at SS is about 10 ps shorter than
+# its RVT twin's (ASAP7 sequential library, SDFHx2 at slews up to 40 ps), and the north port's write_pair[2] still
+# captured n_fill_mask[1] in an RVT register, 6.9 ps short, when every cell before it was SLVT (run cluster-16).
+set setup_margin 20.0
+set capture_gain 10.0
+proc swap_setup_paths {} {
+  global setup_margin
+  set ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 100000 \
+    -endpoint_path_count 1]
+  set swapped 0
+  foreach end $ends {
+    set need [expr {($setup_margin - [get_property $end slack]) * 4.0}]
+    set stages [path_stages $end]
+    set capture [capture_flop [get_property $end endpoint]]
+    if { $capture != "" } {
+      lappend stages [list $::capture_gain $capture]
+    }
+    set covered 0.0
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+      if { $covered >= $need } {
+        break
+      }
+      lassign $stage delay cell
+      if { [swap_threshold $cell] } {
+        set covered [expr {$covered + $delay}]
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+for { set pass 0 } { $pass < 8 } { incr pass } {
+  set swapped [swap_setup_paths]
+  puts [format "setup swap pass %d: %d cells to SLVT, setup %.1f ps at SS" $pass $swapped \
+    [sta::worst_slack -max -scene slow]]
+  if { $swapped == 0 } {
+    break
+  }
+}
+
+# Swap the drivers of pins over the slew limit to SLVT
+set file $reports/7_3_eco_swap_electrical.rpt
+report_check_types -max_slew -violators > $file
+set swapped 0
+foreach pin [get_pins -quiet [regexp -all -inline -line {^\S+/\S+(?=\s)} [exec cat $file]]] {
+  set net [get_nets -quiet -of_objects $pin]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    incr swapped [swap_threshold [$driver instance]]
+  }
+}
+puts "$swapped slew drivers swapped to SLVT"
+report_state swapped
+
+# Slow the data path of each hold miss at FF by swapping its SLVT cells back to RVT, the slowest stage first, while
+# the worst setup at SS stays at zero or above, or where it is below zero, no worse than before
+proc swap_hold_paths {} {
+  set swapped 0
+  set setup_floor [expr {min(0.0, [sta::worst_slack -max -scene slow])}]
+  # The endpoints are kept by name, since a swap frees the timing paths found before it
+  set names {}
+  foreach end [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $end endpoint]]
+  }
+  foreach name $names {
+    set stages [path_stages [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]] 0]]
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+      set slack [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]] 0] slack]
+      if { $slack >= 0 } {
+        break
+      }
+      set cell [lindex $stage 1]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if { ![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_R} twin] || [[ord::get_db] findMaster $twin] == "NULL" } {
+        continue
+      }
+      replace_cell $cell $twin
+      if { [sta::worst_slack -max -scene slow] < $setup_floor } {
+        replace_cell $cell $master
+        continue
+      }
+      incr swapped
+    }
+  }
+  return $swapped
+}
+puts "[swap_hold_paths] cells on hold misses swapped to RVT"
+set electrical [report_state threshold]
+
+# Keep the route where the threshold swaps alone meet setup at SS and hold at FF with no electrical miss
+# A swap keeps each cell's outline and pins, so the routed wires stay as they are, while a repair that adds or moves
+# cells routes every net again, which took 3 h 33 min at 14 threads for the first route of run cluster-21.
+set swap_only [expr {[sta::worst_slack -max -scene slow] >= 0 && [sta::worst_slack -min -scene fast] >= 0
+                     && $electrical == 0}]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![dict exists $signatures $name] || [dict get $signatures $name] != [net_signature $net] } {
+    error "a threshold swap changed the pins of net $name"
+  }
+}
+
+# Fill the rows, save the top and report it on freshly extracted wires
+proc finish_eco {} {
+  global level reports
+  # Fill every row again in both threshold flavours and tie the new cells' supply pins
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  check_placement -verbose
+  global_connect
+
+  # Save the repaired top before extracting it, since extraction drops the router's patches
+  save_stage 7_3_eco
+
+  # Report the repaired top on freshly extracted wires
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $level/7_3_eco.spef
+  foreach scene {slow fast} {
+    read_spef -corner $scene $level/7_3_eco.spef
+  }
+  read_constraints $::env(SDC_FILE)
+  unset_case_analysis [get_ports t_scan_en]
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $reports/7_3_eco_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $reports/7_3_eco_hold.rpt
+  report_state after
+  report_design_area
+}
+
+if { $swap_only } {
+  puts "ECO: threshold swaps only, the route is kept"
+  finish_eco
+  exit
+}
+
+# The resizer's moves below report each changed net to the global router
+global_route -start_incremental
 
 # Move the far registers of each leaf net onto a far-load buffer beside them
 # Registers more than 45 um from their leaf buffer see its long wire: five north port registers 48 um from theirs
@@ -200,70 +340,6 @@ proc reuse_idle_repeaters {} {
   return $reused
 }
 puts "[reuse_idle_repeaters] idle clock repeaters reused"
-
-# Swap the cells of the paths within 20 ps of missing setup at SS to SLVT, the slowest first, until the swapped delay
-# covers the shortfall four times over, in passes until none is left
-# The capturing register counts as a stage too: the SLVT scan register's setup time at SS is about 10 ps shorter than
-# its RVT twin's (ASAP7 sequential library, SDFHx2 at slews up to 40 ps), and the north port's write_pair[2] still
-# captured n_fill_mask[1] in an RVT register, 6.9 ps short, when every cell before it was SLVT (run cluster-16).
-set setup_margin 20.0
-set capture_gain 10.0
-proc swap_setup_paths {} {
-  global setup_margin
-  set ends [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 100000 \
-    -endpoint_path_count 1]
-  set swapped 0
-  foreach end $ends {
-    set need [expr {($setup_margin - [get_property $end slack]) * 4.0}]
-    set stages {}
-    set previous ""
-    foreach point [get_property $end points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if { $previous != "" && ![$pin is_top_level_port] && [get_property $pin direction] == "output" } {
-        lappend stages [list [expr {$arrival - $previous}] [$pin instance]]
-      }
-      set previous $arrival
-    }
-    set capture [capture_flop [get_property $end endpoint]]
-    if { $capture != "" } {
-      lappend stages [list $::capture_gain $capture]
-    }
-    set covered 0.0
-    foreach stage [lsort -real -decreasing -index 0 $stages] {
-      if { $covered >= $need } {
-        break
-      }
-      lassign $stage delay cell
-      if { [swap_threshold $cell] } {
-        set covered [expr {$covered + $delay}]
-        incr swapped
-      }
-    }
-  }
-  return $swapped
-}
-for { set pass 0 } { $pass < 8 } { incr pass } {
-  set swapped [swap_setup_paths]
-  puts [format "setup swap pass %d: %d cells to SLVT, setup %.1f ps at SS" $pass $swapped \
-    [sta::worst_slack -max -scene slow]]
-  if { $swapped == 0 } {
-    break
-  }
-}
-
-# Swap the drivers of pins over the slew limit to SLVT
-set file $reports/7_3_eco_swap_electrical.rpt
-report_check_types -max_slew -violators > $file
-set swapped 0
-foreach pin [get_pins -quiet [regexp -all -inline -line {^\S+/\S+(?=\s)} [exec cat $file]]] {
-  set net [get_nets -quiet -of_objects $pin]
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    incr swapped [swap_threshold [$driver instance]]
-  }
-}
-puts "$swapped slew drivers swapped to SLVT"
-report_state swapped
 
 # Size up the cells of the paths still short of the margin, with no buffer added or taken out
 # The resizer's buffering builds each net's tree from its global route, and on the routed top of run cluster-21 it
@@ -504,25 +580,4 @@ if { $markers > 0 } {
   error "detailed route after the repair left $markers violations"
 }
 
-# Fill every row again in both threshold flavours and tie the new cells' supply pins
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-
-# Save the repaired top before extracting it, since extraction drops the router's patches
-save_stage 7_3_eco
-
-# Report the repaired top on freshly extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $level/7_3_eco.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $level/7_3_eco.spef
-}
-read_constraints $::env(SDC_FILE)
-unset_case_analysis [get_ports t_scan_en]
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 3 > $reports/7_3_eco_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 3 > $reports/7_3_eco_hold.rpt
-report_state after
-report_design_area
+finish_eco

@@ -13,9 +13,50 @@ unset_case_analysis [get_ports t_scan_en]
 set_global_routing_layer_adjustment M2-M7 0.1
 pin_access
 
+# The tiles' mean clock pin arrival at SS
+proc tile_arrival {} {
+  sta::worst_slack_cmd max
+  set pins [get_pins u_tile_*/clk]
+  set total 0.0
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set total [expr {$total + [dict get [::clock_arrival::at_vertex $vertex rise 1] clk slow]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Time the tile trunk on the tree stage's placement estimate first
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set placed_arrival [tile_arrival]
+
 # Stop on any overflow, since global_route fails unless it clears
 global_route -congestion_report_file $reports/7_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Derate the trunk's wires until the tiles' mean clock arrival at SS is the placement estimate's
+# The trunk's runs to the tile clock pins cross the tiles, whose blockages cover M1 to M6, and the global router lays
+# them over the tiles on M5, or on M3 for tile 7 (run cluster-23). There they reached the tile pins at 360 to 384 ps at
+# SS and 262 to 286 ps at FF, against 327 and 234 ps in the tree stage's estimate and 302 to 318 and 218 to 231 ps on
+# the routed wires of run cluster-21, whose hold from tile 6's outputs into the top missed by 6.6 ps at FF after a
+# global-route repair with a 25 ps margin. Repairs here therefore time the tiles' clock near the placement estimate.
+set raw_arrival [tile_arrival]
+set trunk [get_nets tile_clock_*]
+set low 0.1
+set high 1.0
+for { set step 0 } { $step < 12 } { incr step } {
+  set derate [expr {($low + $high) / 2.0}]
+  set_timing_derate -net_delay -early $derate $trunk
+  set_timing_derate -net_delay -late $derate $trunk
+  if { [tile_arrival] > $placed_arrival } {
+    set high $derate
+  } else {
+    set low $derate
+  }
+}
+puts [format "tile trunk wires derated by %.3f: tiles' mean clock arrival at SS %.1f ps, placement estimate %.1f ps,\
+  global route %.1f ps" $derate [expr {[tile_arrival] * 1e12}] [expr {$placed_arrival * 1e12}] \
+  [expr {$raw_arrival * 1e12}]]
 report_checks -path_delay min_max -scenes {slow fast} -digits 3 > $reports/7_1_grt_pre_repair.rpt
 
 # Report the tile clock pins against the top's registers on routed wires

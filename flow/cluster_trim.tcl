@@ -80,16 +80,7 @@ puts "[llength $endpoints] endpoints short of $setup_target ps at SS"
 set swapped 0
 foreach name $endpoints {
   set endpoint [get_pins $name]
-  set stages {}
-  set previous ""
-  foreach point [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $endpoint] 0] points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if { $previous != "" && ![$pin is_top_level_port] && [get_property $pin direction] == "output" } {
-      lappend stages [list [expr {$arrival - $previous}] [$pin instance]]
-    }
-    set previous $arrival
-  }
+  set stages [path_stages [lindex [find_timing_paths -path_delay max -scenes slow -to $endpoint] 0]]
   set capture [capture_flop $endpoint]
   if { $capture != "" } {
     lappend stages [list $capture_gain $capture]

@@ -28,3 +28,18 @@ proc capture_flop { endpoint } {
   }
   return $cell
 }
+
+# The stages of a timing path, each an output pin's delay from the point before it with its cell, ports left out
+proc path_stages { path } {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if { $previous != "" && ![$pin is_top_level_port] && [get_property $pin direction] == "output" } {
+      lappend stages [list [expr {$arrival - $previous}] [$pin instance]]
+    }
+    set previous $arrival
+  }
+  return $stages
+}
