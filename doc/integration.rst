@@ -443,8 +443,8 @@ Status
 ------
 
 The block is not signed off. The tile passes the sign-off on this RTL (run tile-18), but the top on it has been built
-through its clock tree only: the last top that passed, run cluster-19, was built on an earlier RTL, and flat timing
-across the two levels failed there. The README, section Status, lists the targets against their latest measured results,
+through global route only (run cluster-24): the last top that passed, run cluster-19, was built on an earlier RTL, and
+flat timing across the two levels failed there. The README, section Status, lists the targets against their latest measured results,
 and the sign-off's list of open items gives each miss with its figure. The items below bear on integration.
 
 .. list-table::
@@ -454,8 +454,8 @@ and the sign-off's list of open items gives each miss with its figure. The items
    * - Item
      - State
    * - Top clock tree, routing, GDS and views
-     - on this RTL, run cluster-23 through its clock tree; not routed. The last top routed to GDS with views written
-       is run cluster-19, on an earlier RTL
+     - on this RTL, run cluster-24 through global route, its detailed route running at this revision. The last top
+       routed to GDS with views written is run cluster-19, on an earlier RTL
    * - Cluster insertion delay
      - 640.7 ps at SS and 419.9 ps at FF, the mean of the top's registers on extracted wires (run cluster-19, the
        flow's final report)

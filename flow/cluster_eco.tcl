@@ -141,32 +141,42 @@ foreach pin [get_pins -quiet [regexp -all -inline -line {^\S+/\S+(?=\s)} [exec c
 puts "$swapped slew drivers swapped to SLVT"
 report_state swapped
 
-# Slow the data path of each hold miss at FF by swapping its SLVT cells back to RVT, the slowest stage first, while
-# the worst setup at SS stays at zero or above, or where it is below zero, no worse than before
+# Slow each hold miss at FF by swapping its capturing register and its data path's SLVT cells back to RVT, the
+# register first and then the slowest stage first, while the worst setup at SS stays at zero or above, or where it is
+# below zero, no worse than before
+# In a probe of cluster-24's global route an SLVT beat register of the north port held 6.8 ps more at FF as its RVT
+# twin. Cells that drive a clock net, such as a clock gate at a gating check, keep their threshold.
 proc swap_hold_paths {} {
   set swapped 0
   set setup_floor [expr {min(0.0, [sta::worst_slack -max -scene slow])}]
-  # The endpoints are kept by name, since a swap frees the timing paths found before it
-  set names {}
+  set endpoints {}
   foreach end [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 \
     -endpoint_path_count 1] {
-    lappend names [get_full_name [get_property $end endpoint]]
+    lappend endpoints [get_property $end endpoint]
   }
-  foreach name $names {
-    set stages [path_stages [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]] 0]]
-    foreach stage [lsort -real -decreasing -index 0 $stages] {
-      set slack [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]] 0] slack]
+  foreach endpoint $endpoints {
+    set cells {}
+    if { ![$endpoint is_top_level_port] } {
+      lappend cells [$endpoint instance]
+    }
+    foreach stage [lsort -real -decreasing -index 0 \
+      [path_stages [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0]]] {
+      lappend cells [lindex $stage 1]
+    }
+    foreach cell $cells {
+      set slack [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0] slack]
       if { $slack >= 0 } {
         break
       }
-      set cell [lindex $stage 1]
       set inst [sta::sta_to_db_inst $cell]
       set master [[$inst getMaster] getName]
-      if { ![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_R} twin] || [[ord::get_db] findMaster $twin] == "NULL" } {
+      if { [drives_clock $inst] || ![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_R} twin]
+           || [[ord::get_db] findMaster $twin] == "NULL" } {
         continue
       }
       replace_cell $cell $twin
-      if { [sta::worst_slack -max -scene slow] < $setup_floor } {
+      set kept [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0] slack]
+      if { [sta::worst_slack -max -scene slow] < $setup_floor || $kept <= $slack } {
         replace_cell $cell $master
         continue
       }

@@ -46,10 +46,8 @@ foreach net [$block getNets] {
 proc try_swap { cell } {
   global hold_floor
   set inst [sta::sta_to_db_inst $cell]
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
-      return 0
-    }
+  if { [drives_clock $inst] } {
+    return 0
   }
   set name [[$inst getMaster] getName]
   if { ![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_SL} twin] || [[ord::get_db] findMaster $twin] == "NULL" } {

@@ -43,3 +43,13 @@ proc path_stages { path } {
   }
   return $stages
 }
+
+# Whether an instance drives a clock net
+proc drives_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}

@@ -116,9 +116,10 @@ clock tree           setup -0.063 ns, TNS -7.390 ns at SS;        setup -0.021 n
                                                                   hold -0.005 ns at FF (tile 0's
                                                                   ``s_up_valid`` pin); 5,623 hold buffers;
                                                                   delay loop of 18 steps
-global route         repair stopped at -0.080 ns                  running when this record was written
+global route         repair stopped at -0.080 ns                  setup -0.048 ns, TNS -0.549 ns at SS; hold
+                                                                  -0.048 ns at FF; detailed route stopped
 ===================  ===========================================  ===========================================
 
 The placed top is in ``runs/buffet_cluster_place.png``: the top's logic in the middle of the 72 um strip between the
-SRAM pairs, the eight tiles along the south edge. Detailed route, the ECO, trim, final, views and sign-off of the top
-have not been run on this RTL.
+SRAM pairs, the eight tiles along the south edge. Its global route and why its detailed route was stopped are in the
+record Port paths and the tile trunk at global route, which also follows run cluster-24.

@@ -1,0 +1,109 @@
+Port paths and the tile trunk at global route (runs cluster-23 and cluster-24)
+=============================================================================
+
+Run cluster-23 (RTL of commit 4d6f43f, flow of commit 24e01a8, 14 threads) went on from its clock tree through global
+route, and its detailed route was stopped 12 minutes in, once the global route had been read. Run cluster-24 builds
+the top again from synthesis on the north port of commit 64ddee1 and the flow of commit 953bede. The figures come from
+the stage logs and reports in ``build/buffet_cluster`` and from probe sessions on the saved databases (not in the
+flow), as stated for each.
+
+Global route of cluster-23
+--------------------------
+
+The stage's own print after its repairs: setup -0.048 ns at SS (TNS -0.549 ns), hold -0.048 ns at FF, 169 buffers for
+slew, 15 for setup, 517 cells resized (441 of them threshold swaps) and 1,084 hold buffers; no overflow. Before the
+repairs setup stood at -0.119 ns (``u_token_table.frontier_channel[3]`` into ``retire_line[5]``).
+
+Every endpoint short of setup at SS ran from the north port's inputs: the channels' ``added`` and ``closing`` registers
+(channel 3's ``closing`` the worst at -48.5 ps, 20 more of the channels' flags from -37.8 to -6.0 ps) and the pair
+write registers ``write_pair[0..3]`` (-12.1 to -5.1 ps). The next endpoints were the beat clock gate's enable at
++0.6 ps and ``beat_stored`` at +9.5 ps. The worst path (``7_1_grt_setup.rpt``) starts at ``n_fill_mask[1]`` with the port's
+400 ps input delay on the register nearest the mean clock arrival (channel 7's ``second_word``, 686.3 ps), runs
+through the input buffer, the mask's zero test (OR4 and OR5, 75.8 ps), the drop, keep and store terms and the
+open-token match to channel 3's ``closing``, whose gated clock arrives at 596.1 ps, and takes 397.3 ps from the port.
+The flags of a later beat do not depend on its mask, since the mask judges only a token's first beat; the terms were
+built from the beat's keep all the same.
+
+The hold misses at FF were all at the tiles' south inputs: ``s_up_valid`` of tiles 0 to 6 at -22.1 to -23.3 ps and of
+tile 7 at -47.8 ps, ``s_shrink_valid`` of tile 7 at -22.7 ps, and other south inputs of tiles 0, 1, 2, 6 and 7 down to
+-5.7 ps. A probe on the saved database found the same paths 46.1
+ps (tile 0) and 68.8 ps (tile 7) clear of setup at SS, so the hold repair, which keeps a 30 ps setup margin, added no
+buffer there.
+
+The tile trunk at global route
+------------------------------
+
+The tile pins' clock arrival (the stage's print, global-route estimate):
+
+==========================  ===================  ===================
+                            SS                   FF
+==========================  ===================  ===================
+top registers' mean         648.0 ps             418.8 ps
+tiles 0 to 6                359.2 to 360.5 ps    261.6 to 262.8 ps
+tile 7                      384.3 ps             285.6 ps
+==========================  ===================  ===================
+
+The tree stage's placement estimate put all eight at 327.1 to 327.9 ps (SS) and 233.4 to 234.2 ps (FF). A probe read
+the global-route guides of the trunk's last nets, the runs from the buffers in the port strip up to the buffers above
+each tile's clock pin: tiles 0 to 6 ran about 102 um on M5 and 44 to 47 um on M4, tile 7 102.6 um on M3 and 46.2 um on
+M2. The tiles' blockages cover M1 to M6 over the whole tile but 0.93 um at its west side and 0.73 um at its east side, so these runs lie over blocked
+layers, and the router must take them on M7 or through the channels. On the routed and extracted top of run cluster-21
+(same trunk, probe on its saved database) the tile pins came at 302.3 to 317.8 ps (SS) and 217.6 to 230.9 ps (FF),
+against 362.1 to 363.9 and 262.4 to 264.1 ps at its global route. That top's worst hold at FF, -6.6 ps, ran from tile
+6's ``x_credit_count[5]`` into the top's ``returned[5]`` register, after a global-route hold repair with a 25 ps margin
+that had timed tile 6's clock pin at FF at 263.7 ps, against 230.9 ps on the routed wires.
+
+The detailed route of cluster-23 was stopped, since its setup misses would stay and the hold at the tiles' inputs was
+judged on the trunk's global-route estimate.
+
+Changes for run cluster-24
+--------------------------
+
+* North port (commit 64ddee1): the channels' flags for a later beat take the port's valid, or valid and last, at the
+  last gate of a term built from registers, and each pair's write takes the valid and the drop at its last gate. A
+  Yosys proof (``equiv_make``, ``equiv_simple``, ``equiv_induct``) found the new north port equivalent to the old one
+  (265 cells proven), and the same proof failed on a copy that leaves the drop out of the later-beat term. The top's
+  bench, coverage and mutants passed on it (``signoff run --only function``; its gate-level check waits on a routed
+  top).
+* Global route (commit 953bede): after the global route, the trunk's wire delays are derated until the tiles' mean
+  clock arrival at SS equals the tree stage's placement estimate, and the repairs run on that. On cluster-23's tree the
+  derate came to 0.733 (363.0 ps to 327.4 ps at SS, probe of the stage's first part).
+* ECO (commit 953bede): the threshold swaps run first, and where they meet setup at SS and hold at FF with no electrical
+  miss the routed top is filled and saved without a new route. On cluster-21's routed top the stage reached that
+  decision with setup -29.4 ps and hold -6.6 ps (the hold path had no SLVT cell), so it would have gone on to the repair
+  path and its full route.
+
+Run cluster-24 to global route
+------------------------------
+
+Synthesis gave 35,587 instances at the floorplan (35,623 for cluster-23). The stage prints:
+
+===================  ==========================================  ==========================================
+stage                cluster-23                                  cluster-24
+===================  ==========================================  ==========================================
+placement            setup +0.001 ns at SS                       setup +0.001 ns at SS
+clock tree           setup -0.021 ns, TNS -0.105 ns at SS;       setup -0.014 ns, TNS -0.014 ns at SS (the
+                     hold -0.005 ns at FF; 5,623 hold buffers    beat clock gate's enable); hold -0.006 ns
+                                                                 at FF; 5,616 hold buffers
+global route         setup -0.048 ns, TNS -0.549 ns at SS;       setup -0.048 ns, TNS -0.281 ns at SS; hold
+                     hold -0.048 ns at FF; 1,084 hold buffers    +0.025 ns at FF; 282 hold buffers; trunk
+                                                                 derate 0.730 (364.2 ps to 328.1 ps)
+===================  ==========================================  ==========================================
+
+With the derate the tile pins stood at 325.1 to 326.5 ps at SS and 227.8 to 229.0 ps at FF, tile 7 at 344.5 and
+246.0 ps. The stage's setup misses ran from the ports: ``n_fill_valid`` into the beat clock gate's enable at -48.0
+ps, and ``s*_up_valid`` into the tiles at -27.9 to -29.5 ps. Their port delays referred to channel 8's
+``read_line[4]``, whose clock arrived at 743.7 ps at SS against the top's mean of 653.2 ps, because the constraints
+chose that register when the stage loaded the tree's database, before any wire was estimated. A probe read the
+constraints again on the saved database with the global-route estimate and the same derate. They then referred to
+channel 3's ``g_slot[1].line_q[63]``, setup stood at +0.2 ps at SS (TNS 0) and hold at -5.3 ps at FF, on the north
+port's ``beat_mask[7]``, ``beat_mask[2]`` and ``beat_mask[1]`` (-5.3 to -4.6 ps), tile 7's ``s_up_valid`` (-1.9 ps),
+``beat_last`` (-1.0 ps) and ``error_set[2]`` (-0.03 ps). Swapping ``beat_mask[2]``'s SLVT register to RVT moved its
+hold from -5.25 to +1.54 ps and ``beat_mask[1]``'s from -4.62 to +3.40 ps, with over 210 ps of setup left on both. The
+stage's hold repair therefore judged the port inputs against a late register, and the ECO stage, which reads the
+constraints again on the extracted wires, is where those paths are timed as sign-off times them. The detailed route
+went on from this database, and the global route stage still reads the constraints only when it loads the tree.
+
+The slowest clock pin at global route was channel 8's control clock gate at 106.3 ps (the stage's print, the worst
+corner), on a 34 ps wire from its driver; the next were the north port's line registers at 70.8 to 74.1 ps. Sign-off
+bounds the clock slew at 60 ps at TT; these pins have not been timed at TT.

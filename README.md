@@ -15,8 +15,8 @@ the low bank of each pair mirrored, and the top's logic, under fill, in the 72 u
 
 ## Status
 
-The block is not signed off at this commit. The tile is, on the current RTL; the top on it has been built through its
-clock tree only.
+The block is not signed off at this commit. The tile is, on the current RTL; the top on it has been built through
+global route (run cluster-24), and its detailed route was running at this commit.
 
 The RTL was frozen at commit 29dbadf. Four changes have been made since, each from a report or a failing test and each
 with its row in the design review:
@@ -30,7 +30,10 @@ with its row in the design review:
   after they become eligible, in consecutive cycles. A fresh line goes first only to a first-in-line channel, and a streaming channel asks for its next line a
   cycle early while its tiles hold two credits (rows S1, S3 and S5).
 
-With them the testbench meets every function target in the table, including full load with one-beat tokens.
+With them the testbench meets every function target in the table, including full load with one-beat tokens. The north
+port's flags for the channels and its pair write enables were then rebuilt for timing at commit 64ddee1, so that the
+port's valid and last reach them at the last gate; Yosys proves the new north port equivalent to the old one
+(runs/cluster_port_paths.rst).
 
 The tile on this RTL, run tile-18, gave SIGNOFF PASS on `signoff/buffet_tile.toml` with its figures recorded in
 `runs/signoff.csv` (runs/tile_rebuild.rst), and the scan flush of its final netlist passed. The four-state
@@ -48,22 +51,32 @@ netlist and parasitics (runs/boundary_views.rst), and `make flat-timing` holds t
 ps. The flat timing miss stays in `signoff/pending` until a top built on these views has been timed flat.
 
 Run cluster-21 built the top on the RTL of commit 56597ec and tile-18's views (runs.csv, runs/cluster_rebuild.rst).
-The distributor has changed since (runs/distribution_rates.rst), so that layout does not show this commit's top. Run
-cluster-22, on an intermediate read-ahead limit, was stopped during global route at -0.080 ns. Run cluster-23 builds
-the top on this RTL: placed at +0.001 ns, its clock tree at -0.021 ns setup at SS (TNS -0.105 ns) and -0.005 ns hold
-at FF; global route was running at this commit, and nothing after it has been run (runs/distribution_rates.rst).
+The distributor and the north port have changed since, so that layout does not show this commit's top. Run cluster-22,
+on an intermediate read-ahead limit, was stopped during global route at -0.080 ns. Run cluster-23, on the RTL of commit
+4d6f43f, reached global route at -0.048 ns setup at SS, every miss on the north port's paths into the channels' flags,
+and its detailed route was stopped (runs/cluster_port_paths.rst). Run cluster-24 builds the top on this RTL: placed at
++0.001 ns, its clock tree at -0.014 ns setup at SS (the north port's beat clock gate enable) and -0.006 ns hold at FF,
+and its global route at -0.048 ns setup at SS and +0.025 ns hold at FF in the stage's own print. That stage times the
+ports against a register 90 ps later at SS than the top's mean clock arrival, because the constraints chose it before
+the wires were estimated; on the same database with the constraints read again, setup stood at +0.2 ps at SS and hold
+at -5.3 ps at FF, on the north port's mask registers (runs/cluster_port_paths.rst). Its detailed route was running at
+this commit; the ECO, trim, final, views, the top's sign-off, power, static drop, scan flush and flat timing have not
+been run on this RTL.
+
 Cluster-21 was routed in detail with no router marker, after 3 h 33 min at 14 threads. On its extracted wires setup
 missed by 0.063 ns at SS (crossbar paths into tile 0's data registers, and the token table's standing registers fed
 from tile 6's credit counter) and hold by 0.0066 ns at FF. The ECO stage's swaps and sizing brought setup to -0.029
 ns, with 31 standing registers short on paths whose cells were all SLVT; two buffers ahead of the token table's
 clock gate then brought it to +0.0067 ns, and 22 hold buffers brought hold at FF to +0.0062 ns, both before the
 ECO's detailed route and with its new wires not annotated. That route was stopped before it finished, so no ECO
-database exists. The top's sign-off, power, static drop, scan flush and flat timing have not been run on this RTL.
+database exists.
 
 The top's flow is cluster-19's with these differences: the tree stage orders the scan chains by clock leaf
-(runs/hold_buffers.rst) and steps past a clock buffer without an output net; the ECO stage delays the clock gate of the
-registers that capture the worst setup miss and runs `repair_design` only where a limit is broken; and the final
-stage takes the trimmed top. The route repair stage that made cluster-19 from cluster-18 (`flow/cluster_reroute.tcl`,
+(runs/hold_buffers.rst) and steps past a clock buffer without an output net; the global route stage times the tile
+trunk's wires to the tree stage's placement estimate (runs/cluster_port_paths.rst); the ECO stage keeps the route where
+threshold swaps alone meet setup and hold, and otherwise delays the clock gate of the registers that capture the worst
+setup miss, runs `repair_design` only where a limit is broken and routes every net again; and the final stage takes
+the trimmed top. The route repair stage that made cluster-19 from cluster-18 (`flow/cluster_reroute.tcl`,
 commit cd3a113) routes again only the net of cluster-18's one router marker, so it stays in the tree for that commit
 and is not part of the build.
 
@@ -81,12 +94,12 @@ extracted; the ECO stage reads the constraints again on the extracted wires (run
 | hold slack at FF, top | at least 0 at sign-off | +0.0073 ns | cluster-19 | cd3a113 |
 | placed cells, eight tiles and the top | about 191,000 | tile 21,062 routed (signoff placed_cells), 889 of them hold buffers; top 49,167 instances routed (signoff placed_cells), 10,482 of them named as hold buffers, on the RTL before the four changes | tile-18, cluster-19 | 56597ec, cd3a113 |
 | `ENTRIES` | 24 to 40 | 32 | runs/entries_sizing.rst | 64bca8f |
-| fill at the north port to readable | at most 8 cycles | 6 | bench, all runs | 4d6f43f |
-| read request to data | at most 4 cycles | 4 | bench, all runs | 4d6f43f |
-| beats accepted per cycle at full load | at least 0.99 | 0.9995, with 1 to 4 beats and masks drawn for each pair (0.9997 to 1.0000 with the other five loads) | bench, workload | 4d6f43f |
-| reads per cycle, slowest tile, full load | at least 1.98 | 2.0000 with each load | bench, workload | 4d6f43f |
-| lines and branches covered | 90% | 100% and 100% at both levels | coverage | 4d6f43f (top), 56597ec (tile) |
-| mutants caught, all and control | 85% and 70% | top 96.7% and 100% (29 of 30 and 20 of 20 caught; the survivor is the tile's `busy` mutant below, whose proof stopped at its time limit in this run), tile 96.7% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only lock,design,bench,coverage,mutants` at each level | 4d6f43f (top), 56597ec (tile) |
+| fill at the north port to readable | at most 8 cycles | 6 | bench, all runs | 64ddee1 |
+| read request to data | at most 4 cycles | 4 | bench, all runs | 64ddee1 |
+| beats accepted per cycle at full load | at least 0.99 | 0.9995, with 1 to 4 beats and masks drawn for each pair (0.9997 to 1.0000 with the other five loads) | bench, workload | 64ddee1 |
+| reads per cycle, slowest tile, full load | at least 1.98 | 2.0000 with each load | bench, workload | 64ddee1 |
+| lines and branches covered | 90% | top 99.6% and 99.8% (892 of 896 lines, 400 of 401 branches; the token table's kept candidate is never reached), tile 100% and 100% | coverage | 64ddee1 (top), 56597ec (tile) |
+| mutants caught, all and control | 85% and 70% | top 100% and 100% (30 of 30 and 20 of 20 caught, 2 and 3 others proved equivalent), tile 96.7% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only function` at the top and `--only lock,design,bench,coverage,mutants` at the tile | 64ddee1 (top), 56597ec (tile) |
 | tile utilization at RTL freeze | 58% | 57.9% synthesized at the freeze, 69.4% routed in tile-18 | tile-12, tile-18 | bfefbd1, 56597ec |
 | SLVT share of cells | at most 32% | tile 3.6%, top 7.3%, block 4.3% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 99.4% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
@@ -119,11 +132,13 @@ every word, so no testbench of the top can catch it, and the mutants check prove
 limit. The tile's one survivor sticks
 bit 2 of rd1's slot distance at 1 where the tail has wrapped below the pointer. That changes only a distance of
 exactly `ENTRIES`, which a held read never reaches, because a read stays in its check slot only while its entry is
-unfilled and leaves at a distance of 1. At the top the `busy` mutant was proved equivalent at commit c07e587; at commit
-4d6f43f its proof stopped at the check's 20 s limit while the machine also ran the top's layout, so it counts as the top's
-one survivor. The tile's figures are those of commit 56597ec and the top's those of commit 4d6f43f. The mutant
-that sticks `update_first_error` at 0 in `request_order` cannot change the ports at 32 entries (specification, section
-The tile). The testbench's case for it runs at 24 and 40 entries with `make entries-bench`, where every run passes at
+unfilled and leaves at a distance of 1. At commit 4d6f43f the `busy` mutant's proof at the top stopped at the check's
+20 s limit while the machine also ran the top's layout, so it counted as a survivor there; at commit 64ddee1 the top's
+draw had no survivor. The tile's figures are those of commit 56597ec and the top's those of commit 64ddee1. No run of
+the top's testbench keeps the token table's candidate while it is not allocated (`candidate_kept`, which needs an
+opening first-in-line token or no free channel in the cycle after the pick), so that branch is the top's one uncovered
+branch. The mutant that sticks `update_first_error` at 0 in `request_order` cannot change the ports at 32 entries
+(specification, section The tile). The testbench's case for it runs at 24 and 40 entries with `make entries-bench`, where every run passes at
 commit 814bbe5; that the mutant fails `tile_cases` at 24 entries was seen before the forwarding change and has
 not been run since (runs/entries_bench.rst).
 
