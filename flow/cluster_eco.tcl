@@ -85,6 +85,73 @@ if { ![swap_threshold $beat_gate] } {
 }
 puts "swapped the beat clock gate to [[[sta::sta_to_db_inst $beat_gate] getMaster] getName]"
 
+# Swap the clock gate of each register on a port path that lies more than 30 ps after the top's mean at SS to SLVT
+# Sign-off holds those registers within 44.4 ps of the mean at every corner. On cluster-24's global route channel 8's
+# flags came 44.9 ps late at SS behind a gate with 106.3 ps of clock slew, and an SLVT gate takes about 15 ps less.
+# A swap stays where the worst setup at SS and the worst hold at FF do not fall.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if { ![regexp {^(clk|reg_clk|rst_n|w_|t_)} [get_name $port]] } {
+      lappend inputs $port
+    }
+  }
+  set cells {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -scenes slow -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if { ![$endpoint is_top_level_port] } {
+      lappend cells [$endpoint instance]
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes slow -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    set startpoint [get_property $path startpoint]
+    if { ![$startpoint is_top_level_port] } {
+      lappend cells [$startpoint instance]
+    }
+  }
+  return [lsort -unique $cells]
+}
+proc pull_port_registers { limit } {
+  lassign [::clock_arrival::measure clk] name pins means
+  set gates {}
+  foreach cell [port_registers] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if { $clock_pin == "" || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]] } {
+      continue
+    }
+    set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+    if { ![dict exists $arrival clk] } {
+      continue
+    }
+    set late [expr {([dict get $arrival clk slow] - [dict get $means slow]) * 1e12}]
+    set gate [clock_gate_of $cell]
+    if { $late > $limit && $gate != "" && [lsearch -exact $gates $gate] < 0 } {
+      lappend gates $gate
+      puts [format "%s %.1f ps after the mean at SS, behind %s" [get_full_name $cell] $late [$gate getName]]
+    }
+  }
+  set swapped 0
+  foreach gate $gates {
+    set master [[$gate getMaster] getName]
+    if { ![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_SL} twin] } {
+      continue
+    }
+    set setup [sta::worst_slack -max -scene slow]
+    set hold [sta::worst_slack -min -scene fast]
+    replace_cell [get_cells [$gate getName]] $twin
+    if { [sta::worst_slack -max -scene slow] < $setup || [sta::worst_slack -min -scene fast] < $hold } {
+      replace_cell [get_cells [$gate getName]] $master
+      puts "kept [$gate getName] at $master"
+      continue
+    }
+    incr swapped
+  }
+  return $swapped
+}
+puts "[pull_port_registers 30.0] clock gates of late port registers swapped to SLVT"
+
 
 # Swap the cells of the paths within 20 ps of missing setup at SS to SLVT, the slowest first, until the swapped delay
 # covers the shortfall four times over, in passes until none is left
@@ -365,34 +432,6 @@ report_state sized
 # BUFx12 ahead of the table's gate brought setup to -11.5 ps and two to +6.7 ps (the new wires not annotated). A buffer
 # stays where the worst setup at SS improves and the worst hold at FF does not fall; the hold repair below then
 # covers the rest.
-proc clock_gate_of { cell } {
-  set inst [sta::sta_to_db_inst $cell]
-  set clock_pin [$inst findITerm CLK]
-  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
-    return ""
-  }
-  set net [$clock_pin getNet]
-  for { set depth 0 } { $depth < 12 } { incr depth } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] == "OUTPUT" } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "" } {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if { [string match ICG* $master] } {
-      return $driver
-    }
-    if { ![string match BUF* $master] } {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
 proc delay_clock_gate { gate name } {
   global block
   set clock [[$gate findITerm CLK] getNet]

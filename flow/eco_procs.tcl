@@ -53,3 +53,33 @@ proc drives_clock { inst } {
   }
   return 0
 }
+
+# The clock gate that a register hangs on through buffers, or an empty string
+proc clock_gate_of { cell } {
+  set inst [sta::sta_to_db_inst $cell]
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+    return ""
+  }
+  set net [$clock_pin getNet]
+  for { set depth 0 } { $depth < 12 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return $driver
+    }
+    if { ![string match BUF* $master] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}

@@ -107,3 +107,13 @@ went on from this database, and the global route stage still reads the constrain
 The slowest clock pin at global route was channel 8's control clock gate at 106.3 ps (the stage's print, the worst
 corner), on a 34 ps wire from its driver; the next were the north port's line registers at 70.8 to 74.1 ps. Sign-off
 bounds the clock slew at 60 ps at TT; these pins have not been timed at TT.
+
+Sign-off bounds the clock arrival of registers on port paths at 5% of the period (44.4 ps) from the mean at every
+corner. A probe of the same database, with the constraints read again, listed 182 registers on paths from the data
+inputs of clk. Channel 8's ``closing`` and ``added`` came 44.9 and 44.4 ps after the mean at SS (31.6 and 31.0 ps at
+FF), behind the clock gate with 106.3 ps of slew; the north port's beat data registers came at most 23.6 ps off, and
+the other channels' flags at most 19.5 ps. The two clock gates on port paths (beat and frame) came 132.8 and 88.4 ps
+early, as the roots of their branches. Swapping channel 8's control clock gate to its SLVT twin in the same probe
+moved that ``closing`` register to 13.9 ps before the mean at SS, with the worst setup (+0.2 ps) and hold (-5.3 ps)
+unchanged, and the ECO stage now swaps the gate of each port register more than 30 ps late at
+SS. Neither bound has been judged on routed wires.
