@@ -454,8 +454,8 @@ and the sign-off's list of open items gives each miss with its figure. The items
    * - Item
      - State
    * - Top clock tree, routing, GDS and views
-     - on this RTL, run cluster-24 through global route, its detailed route running at this revision. The last top
-       routed to GDS with views written is run cluster-19, on an earlier RTL
+     - on this RTL, run cluster-24 through global route; its detailed route was killed for lack of memory before it
+       ended. The last top routed to GDS with views written is run cluster-19, on an earlier RTL
    * - Cluster insertion delay
      - 640.7 ps at SS and 419.9 ps at FF, the mean of the top's registers on extracted wires (run cluster-19, the
        flow's final report)

@@ -17,9 +17,10 @@ repairs setup stood at -0.119 ns (``u_token_table.frontier_channel[3]`` into ``r
 Every endpoint short of setup at SS ran from the north port's inputs: the channels' ``added`` and ``closing`` registers
 (channel 3's ``closing`` the worst at -48.5 ps, 20 more of the channels' flags from -37.8 to -6.0 ps) and the pair
 write registers ``write_pair[0..3]`` (-12.1 to -5.1 ps). The next endpoints were the beat clock gate's enable at
-+0.6 ps and ``beat_stored`` at +9.5 ps. The worst path (``7_1_grt_setup.rpt``) starts at ``n_fill_mask[1]`` with the port's
-400 ps input delay on the register nearest the mean clock arrival (channel 7's ``second_word``, 686.3 ps), runs
-through the input buffer, the mask's zero test (OR4 and OR5, 75.8 ps), the drop, keep and store terms and the
++0.6 ps and ``beat_stored`` at +9.5 ps. The worst path (``7_1_grt_setup.rpt``) starts at ``n_fill_mask[1]``
+with the port's 400 ps input delay on channel 7's ``second_word`` (686.3 ps at SS, against the top's mean of 648.0 ps,
+the register that the constraints chose when the stage loaded the tree), runs through the input buffer, the mask's
+zero test (OR4 and OR5, 75.8 ps), the drop, keep and store terms and the
 open-token match to channel 3's ``closing``, whose gated clock arrives at 596.1 ps, and takes 397.3 ps from the port.
 The flags of a later beat do not depend on its mask, since the mask judges only a token's first beat; the terms were
 built from the beat's keep all the same.
@@ -46,8 +47,9 @@ tile 7                      384.3 ps             285.6 ps
 The tree stage's placement estimate put all eight at 327.1 to 327.9 ps (SS) and 233.4 to 234.2 ps (FF). A probe read
 the global-route guides of the trunk's last nets, the runs from the buffers in the port strip up to the buffers above
 each tile's clock pin: tiles 0 to 6 ran about 102 um on M5 and 44 to 47 um on M4, tile 7 102.6 um on M3 and 46.2 um on
-M2. The tiles' blockages cover M1 to M6 over the whole tile but 0.93 um at its west side and 0.73 um at its east side, so these runs lie over blocked
-layers, and the router must take them on M7 or through the channels. On the routed and extracted top of run cluster-21
+M2. The tiles' blockages cover M1 to M6 over the whole tile but 0.93 um at its west side and 0.73 um at its east
+side, so these runs lie over blocked layers, and the router must take them on M7 or through the channels. On the
+routed and extracted top of run cluster-21
 (same trunk, probe on its saved database) the tile pins came at 302.3 to 317.8 ps (SS) and 217.6 to 230.9 ps (FF),
 against 362.1 to 363.9 and 262.4 to 264.1 ps at its global route. That top's worst hold at FF, -6.6 ps, ran from tile
 6's ``x_credit_count[5]`` into the top's ``returned[5]`` register, after a global-route hold repair with a 25 ps margin
@@ -117,3 +119,26 @@ early, as the roots of their branches. Swapping channel 8's control clock gate t
 moved that ``closing`` register to 13.9 ps before the mean at SS, with the worst setup (+0.2 ps) and hold (-5.3 ps)
 unchanged, and the ECO stage now swaps the gate of each port register more than 30 ps late at
 SS. Neither bound has been judged on routed wires.
+
+Detailed route of cluster-24
+----------------------------
+
+The detailed route (14 threads) started at 17:41 and left these markers after its iterations, with each iteration's
+time: 39,233 (14:46), 12,884 (23:48), 10,824 (17:48), 1,266 (14:04), 308 (6:56), 130 (4:35), 59 (4:31), 36 (14:53),
+30 (14:35), 27 (8:58), 10 (3:57) and 10 (0:44), against cluster-21's 42,639, 15,437, 12,447, 1,943, 776 and 552 after
+its first six. The kernel then killed it for lack of memory at the start of its 12th iteration (26.9 GB resident),
+while a probe session ran beside it, so no routed database was saved. The route has to be run again from the saved
+global route.
+
+The probe was a route of only the nets that a small clock edit touched, on cluster-21's routed database at one
+thread: two clock gates moved onto buffers of their own, three nets' wires taken out, every other net's guides
+cleared. Pin access took 14 minutes, track assignment handled 43 wires, and the first pass ran for more than 45 minutes
+before it stopped with DRT-1231 at ``u_distributor.g_channel[10].u_channel.read_line[4]$_DFFE_PP_/SE``, the pin that
+stopped cluster-21's earlier tries (record Top on the current RTL).
+
+Clock slew at TT on cluster-24's global route (probe with the typical views, not a sign-off figure): 102.3 ps at
+channel 8's control clock gate, and 66.4 to 71.2 ps at the next twelve pins, all north port line registers, against
+60 ps. The gate hangs on ``delaybuf_24_clk`` with the frame and BIST engine gates, about 34 um from it on either
+side, a delay buffer of the tree stage's balancing that the far-load split of that stage does not see. These pins need
+a far-load
+buffer or a tree built with them near their driver before the route, since a change after it routes every net again.

@@ -43,4 +43,4 @@ tile-18,buffet_tile,"tile-17's placement; the clk pin's delay chain spread along
 cluster-21,buffet_cluster,"RTL with forwarding, expiry and the read-ahead distributor (commit 56597ec); tile-18's views; flow of commit 33aae58 to detailed route (chains ordered by clock leaf), ECO stage of commits 79c8ffe and d467eb7; 8 threads to global route, 14 after","routed with no marker (21 router iterations, 3 h 33 min); ECO stage: swaps and sizing to -0.029 ns at SS, two buffers ahead of the token table's clock gate to +0.0067 ns, 22 hold buffers to +0.0062 ns at FF (before its route, new wires not annotated); its route stopped before the end; not signed off",-0.063,-3.673,-0.0066,0,0 (router),not counted,not counted,cluster_rebuild.rst
 cluster-22,buffet_cluster,"RTL of commit c07e587 (read-ahead in age order under a count of free channels and uncovered tiles, early line requests); tile-18's views; flow of commit 24e01a8; 14 threads","clock tree saved; stopped during global route's setup repair at -0.080 ns, RTL superseded by the limit of two free channels",-0.063 at the clock tree,-7.390 at the clock tree,0.005 at the clock tree (FF),not counted,not routed,not counted,not counted,distribution_rates.rst
 cluster-23,buffet_cluster,"RTL of commit 4d6f43f (read-ahead while two channels are free); tile-18's views; flow of commit 24e01a8; 14 threads","global route: setup -0.048 ns at SS on the north port's paths into the channels' flags, hold -0.048 ns at FF at tile 7's s_up_valid on the trunk's global-route estimate; detailed route stopped after 12 minutes; not signed off",-0.048,-0.549,-0.048,0,not routed,not counted,not counted,cluster_port_paths.rst
-cluster-24,buffet_cluster,"RTL of commit 64ddee1 (north port flags rebuilt for timing); tile-18's views; flow of commit 953bede (tile trunk derated to the placement estimate at global route); 14 threads","global route: setup -0.048 ns at SS and hold +0.025 ns at FF in the stage's print, with the port delays on a register 90 ps late; +0.0002 ns and -0.0053 ns with the constraints read again (probe); detailed route running when recorded",-0.048,-0.281,0.025,0,not routed,not counted,not counted,cluster_port_paths.rst
+cluster-24,buffet_cluster,"RTL of commit 64ddee1 (north port flags rebuilt for timing); tile-18's views; flow of commit 953bede (tile trunk derated to the placement estimate at global route); 14 threads","global route: setup -0.048 ns at SS and hold +0.025 ns at FF in the stage's print, with the port delays on a register 90 ps late; +0.0002 ns and -0.0053 ns with the constraints read again (probe); detailed route killed for lack of memory at its 12th iteration with 10 markers, no routed database",-0.048,-0.281,0.025,0,10 markers at the 11th iteration (killed),not counted,not counted,cluster_port_paths.rst

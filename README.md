@@ -16,7 +16,8 @@ the low bank of each pair mirrored, and the top's logic, under fill, in the 72 u
 ## Status
 
 The block is not signed off at this commit. The tile is, on the current RTL; the top on it has been built through
-global route (run cluster-24), and its detailed route was running at this commit.
+global route (run cluster-24), and its detailed route was killed for lack of memory at 10 router markers, so no routed
+top on this RTL exists.
 
 The RTL was frozen at commit 29dbadf. Four changes have been made since, each from a report or a failing test and each
 with its row in the design review:
@@ -59,9 +60,11 @@ and its detailed route was stopped (runs/cluster_port_paths.rst). Run cluster-24
 and its global route at -0.048 ns setup at SS and +0.025 ns hold at FF in the stage's own print. That stage times the
 ports against a register 90 ps later at SS than the top's mean clock arrival, because the constraints chose it before
 the wires were estimated; on the same database with the constraints read again, setup stood at +0.2 ps at SS and hold
-at -5.3 ps at FF, on the north port's mask registers (runs/cluster_port_paths.rst). Its detailed route was running at
-this commit; the ECO, trim, final, views, the top's sign-off, power, static drop, scan flush and flat timing have not
-been run on this RTL.
+at -5.3 ps at FF, on the north port's mask registers (runs/cluster_port_paths.rst). Its detailed route reached 10
+markers after 11 iterations (2 h 11 min at 14 threads) and was then killed for lack of memory while a probe ran beside
+it, so it saved no database. On the global route, with the typical views, channel 8's control clock gate and twelve
+north port line registers showed 66 to 102 ps of clock slew against sign-off's 60 ps. The ECO, trim, final, views, the
+top's sign-off, power, static drop, scan flush and flat timing have not been run on this RTL.
 
 Cluster-21 was routed in detail with no router marker, after 3 h 33 min at 14 threads. On its extracted wires setup
 missed by 0.063 ns at SS (crossbar paths into tile 0's data registers, and the token table's standing registers fed
