@@ -73,7 +73,8 @@ Changes for run cluster-24
 * ECO (commit 953bede): the threshold swaps run first, and where they meet setup at SS and hold at FF with no electrical
   miss the routed top is filled and saved without a new route. On cluster-21's routed top the stage reached that
   decision with setup -29.4 ps and hold -6.6 ps (the hold path had no SLVT cell), so it would have gone on to the repair
-  path and its full route.
+  path and its full route. With the decision forced, the swap path filled, saved and extracted that top in 7 minutes
+  at 14 threads, and its extracted setup at SS stayed at -29.4 ps.
 
 Run cluster-24 to global route
 ------------------------------
