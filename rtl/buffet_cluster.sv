@@ -198,6 +198,7 @@ module buffet_cluster
   // Registers
   logic [8:0]                           gate_force;
   logic [TILES-1:0][COUNT_BITS-1:0]     window_request;
+  logic [TILES-1:0]                     window_load;
   logic [TILES-1:0][COUNT_BITS-1:0]     window_active;
   logic [LINE_BITS:0]                   lines_in_use;
   logic [TOKEN_BITS:0]                  tokens_in_use;
@@ -438,6 +439,7 @@ module buffet_cluster
     .window_active     (window_active),
     .credit_valid      (credit_valid),
     .credit_count      (credit_count),
+    .window_load       (window_load),
     .window_request    (window_request)
   );
 
@@ -505,6 +507,7 @@ module buffet_cluster
     .access_wdata   (access_wdata),
     .access_rdata   (access_rdata),
     .window_request (window_request),
+    .window_load    (window_load),
     .window_active  (window_active),
     .gate_force     (gate_force),
     .lines_in_use   (lines_in_use),

@@ -18,6 +18,7 @@ module credit_counter
   input  logic [COUNT_BITS-1:0] credit_count,
 
   // Window
+  input  logic                  window_load,
   input  logic [COUNT_BITS-1:0] window_request,
   output logic [COUNT_BITS-1:0] window_active,
   output logic                  credit_ready,
@@ -47,21 +48,23 @@ module credit_counter
 
   // Judge the next count and the ready flags
   // The plenty flag says that at least two credits are held, so a word can go in the next cycle and in the one after
-  // whatever this one sends. It leaves out returns on their way and is low while a window change waits.
+  // whatever this one sends. It leaves out returns on their way. It is low while a window change waits and in the
+  // cycle after a request is loaded, so it is never high in a cycle in which a new window can come into force.
   logic [COUNT_BITS-1:0] count_next;
   logic                  ready_next;
   logic                  plenty_next;
 
   assign count_next = switching ? window_request : available;
   assign ready_next = credit_valid | (count_next != COUNT_BITS'(send));
-  assign plenty_next = ~pending & (send ? (count_next > COUNT_BITS'(2)) : (count_next > COUNT_BITS'(1)));
+  assign plenty_next = ~pending & ~window_load
+                     & (send ? (count_next > COUNT_BITS'(2)) : (count_next > COUNT_BITS'(1)));
 
   // Gate the counter
   logic counter_clk;
 
   clock_gate u_gate_counter (
     .clk        (clk),
-    .enable     (credit_valid | (|returned) | wake | sent | pending | ~rst_n | gate_force),
+    .enable     (credit_valid | (|returned) | wake | sent | pending | window_load | ~rst_n | gate_force),
     .test_enable(t_scan_en),
     .gated_clk  (counter_clk)
   );

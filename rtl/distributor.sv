@@ -67,6 +67,7 @@ module distributor
   output logic [TILES-1:0][COUNT_BITS-1:0]      window_active,
   input  logic [TILES-1:0]                      credit_valid,
   input  logic [TILES-1:0][COUNT_BITS-1:0]      credit_count,
+  input  logic [TILES-1:0]                      window_load,
   input  logic [TILES-1:0][COUNT_BITS-1:0]      window_request
 );
 
@@ -120,17 +121,60 @@ module distributor
   end
 
   // Limit the read-ahead
-  // A token that is not first in line may take a channel only while at least two are free, so that one is always left
-  // for a token that becomes first in line.
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    readahead_free = 1'b0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (!channel_valid[c]) begin
-        readahead_free |= seen;
-        seen = 1'b1;
+  // A token that is not first in line may take a channel only while the free channels, less the one it takes, still
+  // number at least the tiles that no first-in-line channel holds. First-in-line masks are disjoint, so each
+  // first-in-line token that appears needs one of those tiles, and a channel is left for each. Both counts are taken
+  // as thresholds from sorting networks of AND and OR gates, since an adder tree on this path missed setup by 80 ps
+  // at global route (run cluster-22).
+  localparam int SORT_WIDTH = 16;
+
+  function automatic logic [SORT_WIDTH-1:0] sort_ones(logic [SORT_WIDTH-1:0] bits);
+    logic [SORT_WIDTH-1:0] sorted;
+    logic                  high;
+    logic                  low;
+    sorted = bits;
+    for (int size = 2; size <= SORT_WIDTH; size = size * 2) begin
+      for (int stride = size / 2; stride > 0; stride = stride / 2) begin
+        for (int i = 0; i < SORT_WIDTH; i++) begin
+          if ((i & stride) == 0 && i + stride < SORT_WIDTH) begin
+            high = sorted[i] | sorted[i + stride];
+            low = sorted[i] & sorted[i + stride];
+            if ((i & size) == 0) begin
+              sorted[i] = high;
+              sorted[i + stride] = low;
+            end else begin
+              sorted[i] = low;
+              sorted[i + stride] = high;
+            end
+          end
+        end
       end
+    end
+    return sorted;
+  endfunction
+
+  logic [TILES-1:0]      covered;
+  logic [CHANNELS-1:0]   free;
+  logic [SORT_WIDTH-1:0] free_at_least;
+  logic [SORT_WIDTH-1:0] covered_at_least;
+
+  always_comb begin
+    covered = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      covered |= channel_owner[c];
+    end
+  end
+
+  assign free = ~channel_valid;
+  assign free_at_least = sort_ones(SORT_WIDTH'(free));
+  assign covered_at_least = sort_ones(SORT_WIDTH'(covered));
+
+  // Compare the counts
+  // Bit k - 1 of a sorted vector says that at least k of its bits are set.
+  always_comb begin
+    readahead_free = free_at_least[TILES];
+    for (int k = 1; k <= TILES; k++) begin
+      readahead_free |= covered_at_least[k - 1] & free_at_least[TILES - k];
     end
   end
 
@@ -409,6 +453,7 @@ module distributor
       .sent          (valid_q),
       .credit_valid  (credit_valid[t]),
       .credit_count  (credit_count[t]),
+      .window_load   (window_load[t]),
       .window_request(window_request[t]),
       .window_active (window_active[t]),
       .credit_ready  (credit_ready[t]),

@@ -14,6 +14,7 @@ module register_file
   output logic [REG_DATA_BITS-1:0] access_rdata,
 
   output logic [TILES-1:0][COUNT_BITS-1:0] window_request,
+  output logic [TILES-1:0]                 window_load,
   input  logic [TILES-1:0][COUNT_BITS-1:0] window_active,
   output logic [8:0] gate_force,
 
@@ -55,27 +56,29 @@ module register_file
   assign window_rejected = window_write & ~window_value_legal;
 
   // Gate the configuration registers
-  logic window_load;
   logic config_clk;
 
   clock_gate u_gate_config (
     .clk(clk),
-    .enable(write_pulse | window_load | ~rst_n),
+    .enable(write_pulse | (|window_load) | ~rst_n),
     .test_enable(t_scan_en),
     .gated_clk(config_clk)
   );
 
   // Store the window requests
   // A legal window write is applied a cycle after the access, from the held address and data, so the word check
-  // stays off the window registers, which sit beside the credit counters.
+  // stays off the window registers, which sit beside the credit counters. The load flag of each tile goes to its
+  // credit counter, which is thereby warned a cycle before the request changes.
   always_ff @(posedge config_clk) begin
     if (!rst_n) begin
-      window_load <= 1'b0;
+      window_load <= '0;
       window_request <= {TILES{COUNT_BITS'(ENTRIES)}};
     end else begin
-      window_load <= window_write & window_value_legal;
-      if (window_load) begin
-        window_request[access_addr[2:0]] <= access_wdata[COUNT_BITS-1:0];
+      for (int t = 0; t < TILES; t++) begin
+        window_load[t] <= window_write & window_value_legal & (access_addr[2:0] == 3'(t));
+        if (window_load[t]) begin
+          window_request[t] <= access_wdata[COUNT_BITS-1:0];
+        end
       end
     end
   end
