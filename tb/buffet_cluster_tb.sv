@@ -3283,6 +3283,192 @@ module buffet_cluster_tb;
     read_all_registers();
   endtask
 
+  // Window write in the background
+  bit window_write_done;
+
+  task automatic background_window(int t, int size);
+    window_write_done = 0;
+    fork
+      begin
+        register_write(t, size);
+        window_write_done = 1;
+      end
+    join_none
+  endtask
+
+  // Window of 1 coming into force as a token starts
+  // The first beat is offered 0 to 11 cycles into the register request, and the request crosses from reg_clk at a
+  // phase that moves from round to round, so some rounds send the token's first word in the cycle the window takes
+  // effect. The tile must still take words 0 to 5 in stream order, one at a time.
+  task automatic test_window_switch();
+    int rounds = 48;
+    int beats = 3;
+    int lost = 0;
+
+    $display("buffet_cluster_tb: window_switch: window of 1 against the first word of a %0d-beat token", beats);
+    for (int round = 0; round < rounds; round++) begin
+      int t = round % TILES;
+      int delay = round % 12;
+      tile_model tile = model.tiles[t];
+      int first = tile.produced();
+      int raised;
+      int start;
+      string readable = "";
+      bit done = 0;
+
+      // Raise the window request and note the first cycle that starts with it high
+      tile_mode[t] = MODE_DRAIN;
+      background_window(t, 1);
+      @(posedge w_req);
+      raised = cycle + 1;
+
+      // Offer the token's first beat delay cycles later
+      wait_cycles(delay);
+      add_token(1 << t, beats);
+      wait_sent();
+
+      // Wait for every word to be read at offset 0 and freed
+      start = cycle;
+      while (!done && cycle - start < 600) begin
+        wait_cycles(1);
+        done = window_write_done && tile.head == tile.produced() && tile.pending_reads[0].size() == 0;
+      end
+      if (!done) begin
+        mismatch(cycle, $sformatf("window_switch round %0d: tile %0d never took word %0d of the token, %s %0d %s",
+                                  round, t, tile.head - first, "first beat offered", delay,
+                                  "cycles into the window request"));
+        while (!window_write_done)
+          wait_cycles(1);
+        tile_mode[t] = MODE_MANUAL;
+        lost++;
+
+        // Reset the core, since the lost word leaves the tile short of its stream
+        core_reset(12);
+        wait_out_of_reset();
+        continue;
+      end
+
+      // Report when each word became readable, counted from the first beat's acceptance
+      for (int word = first; word < tile.produced(); word++)
+        readable = {readable, $sformatf(" %0d", tile.readable_high[word] - tile.beat_accepted[first])};
+      $display("buffet_cluster_tb: cycle %0d round %0d tile %0d, %s from cycle %0d, %s %0d cycles later, %s%s", cycle,
+               round, t, "window request", raised, "first beat offered", delay, "words readable after", readable);
+
+      // Confirm the window of 1, then put the full window back
+      wait_window(t);
+      register_write(t, ENTRIES);
+      wait_window(t);
+    end
+    $display("buffet_cluster_tb: window_switch: %0d of %0d rounds lost a word", lost, rounds);
+    drain_all();
+    check_idle_status();
+  endtask
+
+  // Time one-beat tokens for idle tiles, accepted back to back
+  // Each figure comes from the beat's probe read, as the fill latency does, and is held to 7 cycles.
+  task automatic time_idle_beats(int number, bit [TILES-1:0] idle);
+    int count[TILES];
+    int limit = 100;
+    int start;
+    bit waiting = 1;
+    string figures = "";
+    string names = "";
+
+    // Offer the beats
+    for (int t = 0; t < TILES; t++) begin
+      count[t] = model.tiles[t].measured_word.size();
+      if (idle[t])
+        add_token(1 << t, 1, 1);
+    end
+    wait_sent();
+
+    // Wait for every probe, up to the time-out
+    start = cycle;
+    while (waiting && cycle - start < limit) begin
+      wait_cycles(1);
+      waiting = 0;
+      for (int t = 0; t < TILES; t++) begin
+        if (idle[t] && model.tiles[t].pending_reads[0].size() + model.tiles[t].pending_reads[1].size() > 0)
+          waiting = 1;
+      end
+    end
+
+    // Check each beat against 7 cycles
+    for (int t = 0; t < TILES; t++) begin
+      tile_model tile = model.tiles[t];
+      int word;
+      int accepted;
+      int latency;
+      if (!idle[t])
+        continue;
+      names = {names, $sformatf(" %0d", t)};
+      if (tile.measured_word.size() != count[t] + 1) begin
+        mismatch(cycle, $sformatf("bench: stopped_tiles case %0d: beat for tile %0d not measured", number, t));
+        figures = {figures, " -"};
+        continue;
+      end
+      word = tile.measured_word[count[t]];
+      accepted = tile.measured_accept[count[t]];
+      if (tile.readable_high[word] == NEVER) begin
+        mismatch(cycle, $sformatf("stopped_tiles case %0d: tile %0d beat accepted in cycle %0d %s after %0d cycles",
+                                  number, t, accepted, "still not readable", cycle - accepted));
+        figures = {figures, $sformatf(" >%0d", limit)};
+        continue;
+      end
+      if (tile.readable_low[word] != tile.readable_high[word]) begin
+        mismatch(cycle, $sformatf("bench: stopped_tiles case %0d: beat for tile %0d not timed exactly", number, t));
+        figures = {figures, " ?"};
+        continue;
+      end
+      latency = tile.readable_high[word] - accepted;
+      figures = {figures, $sformatf(" %0d", latency)};
+      if (latency > 7)
+        mismatch(cycle, $sformatf("stopped_tiles case %0d: tile %0d beat accepted in cycle %0d %s %0d cycles, %s",
+                                  number, t, accepted, "readable after", latency, "not 6 or 7"));
+    end
+    $display("buffet_cluster_tb: stopped_tiles case %0d: beats for idle tiles%s readable after%s cycles", number, names,
+             figures);
+  endtask
+
+  // Queue a token that fills a tile with one beat left over, then one-beat tokens behind it
+  task automatic fill_stopped_tile(int t, int more);
+    add_token(1 << t, ENTRIES / 2 + 1);
+    for (int i = 0; i < more; i++)
+      add_token(1 << t, 1);
+  endtask
+
+  // Stopped tiles with tokens reading ahead, beside one-beat tokens for idle tiles
+  task automatic test_stopped_tiles();
+    // Stop tile 0 with ten tokens, then six idle tiles one per cycle
+    $display("buffet_cluster_tb: stopped_tiles: case 1, tile 0 stopped with ten tokens, beats for six idle tiles");
+    fill_stopped_tile(0, 9);
+    wait_sent();
+    wait_cycles(60);
+    time_idle_beats(1, 8'h7e);
+    drain_all();
+
+    // Stop tile 2 with ten tokens and tile 5 with one, then one idle tile
+    $display("buffet_cluster_tb: cycle %0d case 2, tiles 2 and 5 stopped with eleven tokens, beat for idle tile 7",
+             cycle);
+    fill_stopped_tile(2, 9);
+    fill_stopped_tile(5, 0);
+    wait_sent();
+    wait_cycles(60);
+    time_idle_beats(2, 8'h80);
+    drain_all();
+
+    // Stop four tiles with two tokens each, then the other four back to back
+    $display("buffet_cluster_tb: cycle %0d case 3, tiles 0, 2, 4 and 6 stopped with two tokens each, %s", cycle,
+             "beats for the other four");
+    for (int t = 0; t < TILES; t += 2)
+      fill_stopped_tile(t, 1);
+    wait_sent();
+    wait_cycles(60);
+    time_idle_beats(3, 8'haa);
+    drain_all();
+    check_idle_status();
+  endtask
+
   initial begin
     model = new();
     void'($value$plusargs("test=%s", test_name));
@@ -3302,7 +3488,13 @@ module buffet_cluster_tb;
       "registers": test_registers();
       "bist": test_bist();
       "tile_cases": test_tile_cases();
-      "cluster_cases": test_cluster_cases();
+      "cluster_cases": begin
+        test_cluster_cases();
+        test_window_switch();
+        test_stopped_tiles();
+      end
+      "window_switch": test_window_switch();
+      "stopped_tiles": test_stopped_tiles();
       default: mismatch(cycle, $sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -664,9 +664,9 @@ package buffet_model;
         return;
       end
       if (data != read_value(request))
-        mismatch(cycle, $sformatf("tile %0d rd%0d word %0d (offset %0d, accepted %0d) returned %016h, expected %016h",
+        mismatch(cycle, $sformatf("tile %0d rd%0d word %0d (offset %0d, accepted %0d) returned %016h, expected %016h%s",
                                   tile, port, request.word, request.offset, request.accepted, data,
-                                  read_value(request)));
+                                  read_value(request), word_named(data)));
 
       // Timing of a read with a free port, which an older update of its entry no longer delays
       high_before = readable_high[request.word];
@@ -694,6 +694,15 @@ package buffet_model;
           mismatch(cycle, $sformatf("tile %0d rd%0d word %0d returned in cycle %0d, due by %0d",
                                     tile, port, request.word, cycle, bound));
       end
+    endfunction
+
+    // Name the stream word whose fill data a wrong read returned
+    function string word_named(longint unsigned data);
+      for (int word = fill_data.size() - 1; word >= 0; word--) begin
+        if (fill_data[word] == data)
+          return $sformatf(", the fill data of word %0d", word);
+      end
+      return "";
     endfunction
 
     // Resolve when updates leave their slots, in order
