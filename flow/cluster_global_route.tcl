@@ -34,6 +34,13 @@ set placed_arrival [tile_arrival]
 global_route -congestion_report_file $reports/7_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# Read the constraints again on the routed estimate
+# Read at load, with no wire estimated, they referred the port delays to a register 90 ps later at SS than the top's
+# mean (run cluster-24).
+read_constraints $::env(SDC_FILE)
+unset_case_analysis [get_ports t_scan_en]
+estimate_parasitics -global_routing
+
 # Derate the trunk's wires until the tiles' mean clock arrival at SS is the placement estimate's
 # The trunk's runs to the tile clock pins cross the tiles, whose blockages cover M1 to M6, and the global router lays
 # them over the tiles on M5, or on M3 for tile 7 (run cluster-23). There they reached the tile pins at 360 to 384 ps at
@@ -67,6 +74,99 @@ foreach corner {slow fast} {
     set vertex [lindex [$pin vertices] 0]
     puts [format "  %s %.1f ps" [get_full_name $pin] \
       [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] clk $corner] * 1e12}]]
+  }
+}
+
+# Give slow clock pins a copy of their driver beside them
+# Channel 8's control clock gate hung with two other gates on one delay buffer of the tree, about 34 um from each, and
+# its clock edge reached 106.3 ps here and 102.3 ps at TT, against sign-off's 60 ps at TT (run cluster-24). Pins over
+# 50 ps are grouped within 20 um, and each group gets a copy of its driver at its middle, fed from the driver's own
+# inputs, so that it keeps its depth in the tree: a buffer of the same size, or a clock gate with the same enables.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set copies 0
+
+proc copy_driver { driver x y } {
+  global block copies
+  set name clock_split_route_$copies
+  incr copies
+  set inst [odb::dbInst_create $block [$driver getMaster] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    set pin [$inst findITerm [[$iterm getMTerm] getName]]
+    if { [$iterm isOutputSignal] } {
+      $pin connect $net
+    } elseif { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      $pin connect [$iterm getNet]
+    }
+  }
+  return $net
+}
+
+proc split_slow_clock_pins { limit } {
+  global block dbu
+  set slow_pins {}
+  foreach pin [get_pins -hierarchical {*/CLK}] {
+    if { [get_property $pin slew_max] > $limit } {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow_pins [$iterm getNet] $iterm
+    }
+  }
+  set added 0
+  dict for {net pins} $slow_pins {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      continue
+    }
+    while { [llength $pins] } {
+      lassign [[lindex $pins 0] getInst] seed
+      lassign [$seed getLocation] seed_x seed_y
+      set group {}
+      set rest {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] x y
+        if { abs($x - $seed_x) + abs($y - $seed_y) <= 20 * $dbu } {
+          lappend group $iterm
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set pins $rest
+      set count [llength $group]
+      set copy [copy_driver $driver [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy
+      }
+      puts [format "%s: %d clock pins from %s onto a copy of it, the first %s" [$net getName] $count \
+        [$driver getName] [[[lindex $group 0] getInst] getName]]
+      incr added
+    }
+  }
+  return $added
+}
+
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  global_route -start_incremental
+  set added [split_slow_clock_pins 50]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/7_1_congestion_clock.rpt
+  estimate_parasitics -global_routing
+  puts "clock slew pass $pass: $added driver copies"
+  if { $added == 0 } {
+    break
   }
 }
 
