@@ -5,7 +5,8 @@ The plan was reviewed before any design work, from the requirements and the plan
 it and recomputing its budgets. Every finding below has a failing case, and each was fixed in the plan or answered with a
 stated rule. Rows R1 to R15 are the first review. Rows S1 to S6 are the second review of the plan. Rows C1 to C5 review the
 architecture changes made since, the channels with read-ahead, the register handshake state machine, the shrink
-credit hold, the tile's registered reset and the split scan chains. Rows M1 and M2 are counterexamples that the tile pipeline model-check found.
+credit hold, the tile's registered reset and the split scan chains. Rows C6 and C7 are faults of the distributor found
+by directed cases at the ports. Rows M1 and M2 are counterexamples that the tile pipeline model-check found.
 
 Bench runs are named by their ``+test`` value, and the model-checks and flow checks by what they check. The models are
 described in the Buffet cluster specification, section Protocol model-check.
@@ -127,9 +128,9 @@ described in the Buffet cluster specification, section Protocol model-check.
        held all four channels.
      - serious
      - Eleven channels. A token disjoint from every older unfinished token may always take a free channel, and a token
-       reads ahead only while at least two channels are free, so one is always left for a token that becomes first in
-       line.
-     - ``cluster_cases`` (blocked tile with idle tile), message model
+       reads ahead only while the free channels, less the one it takes, number at least the tiles that no first-in-line
+       channel holds (row C7), so a channel is always left for a token that becomes first in line.
+     - ``cluster_cases`` (blocked tile with idle tile, stopped tiles), message model
    * - S2
      - A read held at an unfilled offset lets its port accept one more read, of a filled entry, which waits behind it.
        A shrink then frees the second read's entry, so its head-to-tail test fails and it hangs or returns a later word.
@@ -160,7 +161,7 @@ described in the Buffet cluster specification, section Protocol model-check.
        lost between allocations from the token table, one-beat tokens gave 0.50 beats per cycle. With read-ahead for
        third-in-line tokens in at most three channels, lengths and masks that change from pair to pair gave 0.94.
      - serious
-     - Tokens read ahead in age order into free channels while at least two are free. A token takes its channel in the
+     - Tokens read ahead in age order into free channels within the limit of row C7. A token takes its channel in the
        cycle after it becomes eligible and sends its first word in the cycle after the older tokens' last, and the token
        table allocates in consecutive cycles. A fresh line goes ahead of older channels only for a first-in-line channel, and a streaming channel asks
        for its next line a cycle early while its tiles hold two credits.
@@ -218,6 +219,26 @@ described in the Buffet cluster specification, section Protocol model-check.
        tile's. The review of the change found no failing case against the rules of chains per clock domain and no
        chain ending on a synchronizer's first stage.
      - scan flush of every chain at both levels, the floorplan check of chain balance and scan port places
+   * - C6
+     - An idle tile at full credit gets a window of 1, and a three-beat token for it alone sends its first word in the
+       cycle in which the new window comes into force. The channel's two-credit flag was registered under the old
+       window, so the channel asks for the third line for the slot that still holds word 1. Word 1 cannot leave under
+       the window of 1, and the third line overwrites it, so the tile reads word 5 after word 0.
+     - serious
+     - The register file warns the tile's credit counter a cycle before the window request changes, and the counter holds
+       its two-credit flag low in that cycle, so the flag is never high in a cycle in which a new window comes into force.
+     - ``cluster_cases`` (window of 1 written as a token starts, each offer cycle from 0 to 11)
+   * - C7
+     - Read-ahead while at least two channels are free. Behind a stopped tile with a token of 17 beats and nine one-beat
+       tokens, read-ahead tokens held ten channels, so one-beat tokens for six idle tiles were readable 6 to 21 cycles
+       after acceptance, one after another. With a second stopped tile, the last channel went to its token, and a
+       one-beat token for a third tile waited until a stopped tile was freed, which deadlocks the cluster when the
+       compute array needs that word first.
+     - serious
+     - A token that is not first in line takes a channel only while the free channels, less the one it takes, number at
+       least the tiles that no first-in-line channel holds. Both counts are taken as thresholds from sorting networks
+       of AND and OR gates, so that the limit settles in time for the allocation.
+     - ``cluster_cases`` (one, two and four stopped tiles, one-beat tokens for the idle tiles)
    * - M1
      - An update accepted before its entry's fill word arrives is held. A read of that entry accepted in the cycle the fill
        lands finds the entry filled but waits one cycle for the update to be written, so its data comes 5 cycles after

@@ -124,10 +124,11 @@ A token is unfinished from its acceptance until all of its words have been sent.
 disjoint from the mask of every older unfinished token. First-in-line tokens therefore have disjoint masks.
 
 At most one token per cycle is given a free channel. A first-in-line token may always take one. A token that is not
-first in line may take one only while at least two are free, so that one is left for a token that becomes first in line,
-and it then reads ahead. While two are free, every waiting token is eligible and the oldest is served, so tokens read
-ahead in age order, in up to ten channels. A token that becomes first in line after another first-in-line token took the
-last free channel waits until a token finishes. Some channel is always free or held by a first-in-line token.
+first in line may take one only while the free channels, less the one it takes, still number at least the tiles that no
+first-in-line channel holds, and it then reads ahead. First-in-line tokens have disjoint masks, so each one that appears
+needs one of those tiles, and a channel is always left for it. While the limit allows, every waiting token is eligible
+and the oldest is served, so tokens read ahead in age order, in up to ten channels when first-in-line channels hold all
+eight tiles.
 
 The token whose first beat is in the north port register takes a channel at the end of that cycle if it is first in
 line, or if read-ahead is allowed and no token waits in the token table. Otherwise the oldest eligible token waiting in
@@ -138,7 +139,9 @@ becomes eligible, and the table can allocate in consecutive cycles.
 A channel reads the lines of its token in order, each in one access to both banks of its pair at one row, once the line
 has been written and its buffer has room for it (a read in flight counts). A first-in-line channel counts its send slot
 as room already when the slot holds only its line's second word and every tile of its mask holds at least two L1
-credits, because that word then surely leaves in the next cycle, before a line granted in that cycle arrives. It sends
+credits, because that word then surely leaves in the next cycle, before a line granted in that cycle arrives. The
+two-credit flag of a tile is low while a window change waits and in the cycle after a window request is written, so it
+is never high in a cycle in which a new window comes into force and takes the credits away. It sends
 one word per cycle into the crossbar registers of all tiles in its mask when three conditions hold:
 
 * it has the word, either buffered or arriving from the SRAM in that cycle through the buffer's bypass,
@@ -164,11 +167,12 @@ tile, the counter, the words in flight, the occupancy and the unreturned credits
 cycle after that token finishes. It is therefore high at least one cycle before a word can reach the tile.
 
 A tile whose compute array stops shrinking stops its own tokens only. Those tokens keep their channels, and read-ahead
-can give channels to more of them, but it always leaves one free, so the other tiles go on, at worst one token at a
-time. Lines and token entries retire in order, though, so every line written after that tile's oldest unsent line stays
-allocated, as does every token opened after its oldest unfinished token. After at most 1024 further lines or 15 further
-tokens the producer runs out of credits and every tile stops. The compute array must never make a tile's shrink wait for
-data that lies more than 1024 lines or 15 tokens further on in the stream.
+can give channels to more of them, but it always leaves a channel for each tile that no first-in-line channel holds, so
+a first-in-line token of any other tile takes a channel at once. Lines and token entries retire in order, though, so
+every line written after that tile's oldest unsent line stays allocated, as does every token opened after its oldest
+unfinished token. After at most 1024 further lines or 15 further tokens the producer runs out of credits and every tile
+stops. The compute array must never make a tile's shrink wait for data that lies more than 1024 lines or 15 tokens
+further on in the stream.
 
 The tile
 ~~~~~~~~
@@ -890,8 +894,8 @@ The protocol rests on these decisions, some of which the tile model needed befor
 
 * Lines retire in order as soon as all tiles of their token have been sent both words, and a token entry retires when its
   token is closed and its last word is sent.
-* A first-in-line token may always take a free channel. Any other token may take one only while at least two are free,
-  and channels go to tokens in age order.
+* A first-in-line token may always take a free channel. Any other token may take one only while the free channels, less
+  that one, number at least the tiles that no first-in-line channel holds, and channels go to tokens in age order.
 * A read of the line written in the previous cycle, by a first-in-line channel with an empty buffer, goes ahead of older
   channels.
 * A request keeps the pointer formed from its head snapshot, and a held request is rechecked by that pointer.
