@@ -3437,8 +3437,49 @@ module buffet_cluster_tb;
       add_token(1 << t, 1);
   endtask
 
+  // Release a stopped tile and time the change from its long token to the one-beat token behind it
+  // The one-beat token reads ahead, so its first word must become readable in the cycle after the long token's last.
+  task automatic time_token_change(int number, int t, int last_word, inout string figures);
+    tile_model tile = model.tiles[t];
+    int shrunk;
+    int last_readable;
+    int next_readable;
+
+    // Free the window and hold a read on each word of the change
+    probe(t);
+    shrink_tile(t, ENTRIES);
+    read_word(t, 0, last_word, 1);
+    read_word(t, 1, last_word + 1, 1);
+    wait_idle(t);
+
+    // Check the two words against each other
+    shrunk = tile.shrink_cycle[tile.shrink_cycle.size() - 1];
+    last_readable = tile.readable_high[last_word];
+    next_readable = tile.readable_high[last_word + 1];
+    if (last_readable == NEVER || next_readable == NEVER) begin
+      mismatch(cycle, $sformatf("stopped_tiles case %0d: tile %0d words %0d and %0d still not readable %0d cycles %s",
+                                number, t, last_word, last_word + 1, cycle - shrunk, "after the shrink"));
+      figures = {figures, " -"};
+      return;
+    end
+    if (tile.readable_low[last_word] != last_readable || tile.readable_low[last_word + 1] != next_readable) begin
+      mismatch(cycle, $sformatf("bench: stopped_tiles case %0d: tile %0d words %0d and %0d not timed exactly", number,
+                                t, last_word, last_word + 1));
+      figures = {figures, " ?"};
+      return;
+    end
+    figures = {figures, $sformatf(" %0d/%0d", last_readable - shrunk, next_readable - shrunk)};
+    if (next_readable != last_readable + 1)
+      mismatch(cycle, $sformatf("stopped_tiles case %0d: tile %0d one-beat token readable %0d cycles after %s, not 1",
+                                number, t, next_readable - last_readable, "the last word of its long token"));
+  endtask
+
   // Stopped tiles with tokens reading ahead, beside one-beat tokens for idle tiles
   task automatic test_stopped_tiles();
+    int last_word[TILES];
+    int release_order[3] = '{2, 0, 1};
+    string figures = "";
+
     // Stop tile 0 with ten tokens, then six idle tiles one per cycle
     $display("buffet_cluster_tb: stopped_tiles: case 1, tile 0 stopped with ten tokens, beats for six idle tiles");
     fill_stopped_tile(0, 9);
@@ -3465,6 +3506,26 @@ module buffet_cluster_tb;
     wait_sent();
     wait_cycles(60);
     time_idle_beats(3, 8'haa);
+    drain_all();
+
+    // Stop all eight tiles, then one-beat tokens for tiles 0, 1 and 2 in the three channels left
+    $display("buffet_cluster_tb: cycle %0d case 4, all tiles stopped, one-beat tokens for tiles 0, 1 and 2 %s", cycle,
+             "reading ahead");
+    for (int t = 0; t < TILES; t++) begin
+      last_word[t] = model.tiles[t].produced() + ENTRIES + 1;
+      add_token(1 << t, ENTRIES / 2 + 1);
+    end
+    for (int t = 0; t < 3; t++)
+      add_token(1 << t, 1);
+    wait_sent();
+    wait_cycles(60);
+
+    // Release tile 2 first, because a channel freed by another tile would let its token read ahead there instead
+    // of in the last channel.
+    foreach (release_order[i])
+      time_token_change(4, release_order[i], last_word[release_order[i]], figures);
+    $display("buffet_cluster_tb: stopped_tiles case 4: tiles 2 0 1, last long word / first one-beat word %s%s cycles",
+             "readable after the shrink in", figures);
     drain_all();
     check_idle_status();
   endtask
