@@ -106,8 +106,7 @@ proc copy_driver { driver x y } {
   return $net
 }
 
-proc split_slow_clock_pins { limit } {
-  global block dbu
+proc slow_clock_pins { limit } {
   set slow_pins {}
   foreach pin [get_pins -hierarchical {*/CLK}] {
     if { [get_property $pin slew_max] > $limit } {
@@ -115,6 +114,11 @@ proc split_slow_clock_pins { limit } {
       dict lappend slow_pins [$iterm getNet] $iterm
     }
   }
+  return $slow_pins
+}
+
+proc split_slow_clock_pins { slow_pins } {
+  global block dbu
   set added 0
   dict for {net pins} $slow_pins {
     set driver ""
@@ -159,16 +163,23 @@ proc split_slow_clock_pins { limit } {
 }
 
 for { set pass 0 } { $pass < 3 } { incr pass } {
+  set slow_pins [slow_clock_pins 50]
+  if { [dict size $slow_pins] == 0 } {
+    break
+  }
   global_route -start_incremental
-  set added [split_slow_clock_pins 50]
+  set added [split_slow_clock_pins $slow_pins]
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/7_1_congestion_clock.rpt
   estimate_parasitics -global_routing
   puts "clock slew pass $pass: $added driver copies"
-  if { $added == 0 } {
-    break
-  }
 }
+
+# Estimate every net again
+# After the copies, repair_design stopped with EST-0104 (inconsistent parasitics state) on the global-route estimate
+# alone, and a placement estimate first clears it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 # Repair on global route parasitics
 # Slew and load are repaired to two thirds and four fifths of their limits, since the extracted wire of the top's long
