@@ -2615,6 +2615,30 @@ module buffet_cluster_tb;
     wait_all_idle();
     drain_all();
 
+    // Three shrinks beside a held and a queued update: the first waits for one update, the other two for both,
+    // so the third opens a third group of credits that folds into the second a cycle later. Credits of that
+    // group sent early let the second word past the window into the entry the queued update still points to.
+    // The held read of the last word of the window times that word's fill.
+    $display("buffet_cluster_tb: cycle %0d third group of credits behind a held and a queued update", cycle);
+    add_token(8'hff, 8);
+    wait_sent();
+    probe_all();
+    for (int t = 0; t < TILES; t++) begin
+      int head = model.tiles[t].head;
+      update_offset_at(t, far, data + 256 + t);
+      shrink_tile(t, 1);
+      update_offset_at(t, 0, data + 288 + t, 1);
+      shrink_tile(t, 1, 1);
+      shrink_tile(t, 2, 2);
+      read_word(t, 1, head + far, 3);
+      read_word(t, 0, head + ENTRIES + 1, 3);
+    end
+    wait_cycles(30);
+    for (int t = 0; t < TILES; t++)
+      add_token(1 << t, ENTRIES / 2 + 4);
+    wait_all_idle();
+    drain_all();
+
     // Full tiles: a held request and a queued one on one port, then a shrink that frees the queued
     // request's entry. Its credits must wait for both, or the next word lands in that entry first.
     // In the later rounds an older group waits on another port, so the new group's count jumps to 2.
