@@ -442,10 +442,10 @@ to about nine of them in the round trip cost no rate. The 1024 line credits leav
 Status
 ------
 
-The block is not signed off. The tile passes the sign-off on this RTL (run tile-18), but the top on it has been built
-through global route only (run cluster-24): the last top that passed, run cluster-19, was built on an earlier RTL, and
-flat timing across the two levels failed there. The README, section Status, lists the targets against their latest measured results,
-and the sign-off's list of open items gives each miss with its figure. The items below bear on integration.
+The block is not signed off. The tile passes the sign-off on this RTL (run tile-19), but the top on it has been built
+through global route only (run cluster-27): the last top that passed, run cluster-19, was built on an earlier RTL, and
+flat timing across the two levels failed there. The README, section Status, lists the targets against their latest
+measured results, and the sign-off's list of open items gives each miss with its figure. The items below bear on integration.
 
 .. list-table::
    :header-rows: 1
@@ -454,8 +454,8 @@ and the sign-off's list of open items gives each miss with its figure. The items
    * - Item
      - State
    * - Top clock tree, routing, GDS and views
-     - on this RTL, run cluster-24 through global route; its detailed route was killed for lack of memory before it
-       ended. The last top routed to GDS with views written is run cluster-19, on an earlier RTL
+     - on this RTL, run cluster-27 through global route; not routed in detail. The last top routed to GDS with views
+       written is run cluster-19, on an earlier RTL
    * - Cluster insertion delay
      - 640.7 ps at SS and 419.9 ps at FF, the mean of the top's registers on extracted wires (run cluster-19, the
        flow's final report)
@@ -472,7 +472,7 @@ and the sign-off's list of open items gives each miss with its figure. The items
        the views of the current stage agree with flat timing at the tile pins within 2.5 ps (record Derated boundary
        views), but the top has not been built on them
    * - Sign-off of the tile and the top
-     - the tile: SIGNOFF PASS in run tile-18, whose netlist this RTL's tile synthesis gives unchanged. The top: not run
+     - the tile: SIGNOFF PASS in run tile-19, the tile-18 flow built again on this RTL. The top: not run
        on this RTL; cluster-19, on an earlier RTL, passed with setup +0.0095 ns at SS and hold +0.0073 ns at FF
    * - Read request to data
      - 4 cycles for every read of a filled entry on a port with no earlier request held, also while an older update of

@@ -44,3 +44,7 @@ cluster-21,buffet_cluster,"RTL with forwarding, expiry and the read-ahead distri
 cluster-22,buffet_cluster,"RTL of commit c07e587 (read-ahead in age order under a count of free channels and uncovered tiles, early line requests); tile-18's views; flow of commit 24e01a8; 14 threads","clock tree saved; stopped during global route's setup repair at -0.080 ns, RTL superseded by the limit of two free channels",-0.063 at the clock tree,-7.390 at the clock tree,0.005 at the clock tree (FF),not counted,not routed,not counted,not counted,distribution_rates.rst
 cluster-23,buffet_cluster,"RTL of commit 4d6f43f (read-ahead while two channels are free); tile-18's views; flow of commit 24e01a8; 14 threads","global route: setup -0.048 ns at SS on the north port's paths into the channels' flags, hold -0.048 ns at FF at tile 7's s_up_valid on the trunk's global-route estimate; detailed route stopped after 12 minutes; not signed off",-0.048,-0.549,-0.048,0,not routed,not counted,not counted,cluster_port_paths.rst
 cluster-24,buffet_cluster,"RTL of commit 64ddee1 (north port flags rebuilt for timing); tile-18's views; flow of commit 953bede (tile trunk derated to the placement estimate at global route); 14 threads","global route: setup -0.048 ns at SS and hold +0.025 ns at FF in the stage's print, with the port delays on a register 90 ps late; +0.0002 ns and -0.0053 ns with the constraints read again (probe); detailed route killed for lack of memory at its 12th iteration with 10 markers, no routed database",-0.048,-0.281,0.025,0,10 markers at the 11th iteration (killed),not counted,not counted,cluster_port_paths.rst
+tile-19,buffet_tile,"tile-18's flow and RTL built again from synthesis on a new machine; 6 threads","SIGNOFF PASS after --record, 27 checks",0.027,0.000,0.013,0,0,2934.0,21062,cluster_channel_limit.rst
+cluster-25,buffet_cluster,"RTL with the read-ahead limit counted from the channels' next state and registered; tile-19's views; flow of commit d0089ff to placement; 14 threads","placed: setup -0.216 ns at SS on the limit's register, every other path within 3 ps; stopped in the tree stage",-0.216,-0.218,-0.046 ideal,not routed,not routed,not counted,not counted,cluster_channel_limit.rst
+cluster-26,buffet_cluster,"as cluster-25, with a channel that becomes first in line counted a cycle late; 14 threads","placed: setup -0.203 ns at SS on the limit's register; stopped in the tree stage",-0.203,-0.248,-0.046 ideal,not routed,not routed,not counted,not counted,cluster_channel_limit.rst
+cluster-27,buffet_cluster,"RTL of commit a547569 (read-ahead limit from sorting networks, two-credit flag held low on a window load); tile-19's views; flow of commit 2e62718; 14 threads","global route: setup -0.045 ns at SS on paths through the read-ahead limit into the token table's candidate registers, hold +0.013 ns at FF, no overflow; detailed route stopped in its 4th iteration with 11,317 markers after the 3rd, no routed database",-0.045,-3.676,0.013,0,not routed,48982,not counted,cluster_channel_limit.rst

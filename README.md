@@ -15,11 +15,12 @@ the low bank of each pair mirrored, and the top's logic, under fill, in the 72 u
 
 ## Status
 
-The block is not signed off at this commit. The tile is, on the current RTL; the top on it has been built through
-global route (run cluster-24), and its detailed route was killed for lack of memory at 10 router markers, so no routed
-top on this RTL exists.
+The block is not signed off at this commit. The tile is signed off on the current RTL (run tile-19, the tile-18 flow
+built again from synthesis). The top on this RTL has been built through global route (run cluster-27) and has not
+been routed in detail, so no routed top on this RTL exists. The last top that was routed and signed off is run
+cluster-19, at commit cd3a113, on the RTL before the changes below.
 
-The RTL was frozen at commit 29dbadf. Four changes have been made since, each from a report or a failing test and each
+The RTL was frozen at commit 29dbadf. Six changes have been made since, each from a report or a failing test and each
 with its row in the design review:
 
 - The reset into each tile passes through a copy register in the top and a register at the tile's pin (row C4, from
@@ -27,83 +28,69 @@ with its row in the design review:
 - The scan ports are 11 chains, one for each tile between its own ports and three for the top (row C5).
 - A read takes the word of an older update of its entry that still waits in the update port, and a request held in
   its check slot beyond a window that comes into force leaves as an offset error (rows M1, M2 and C3).
-- Tokens read ahead in age order while at least two channels are free, and waiting tokens take channels one cycle
-  after they become eligible, in consecutive cycles. A fresh line goes first only to a first-in-line channel, and a streaming channel asks for its next line a
-  cycle early while its tiles hold two credits (rows S1, S3 and S5).
+- Tokens read ahead in age order, and waiting tokens take channels one cycle after they become eligible, in
+  consecutive cycles. A fresh line goes first only to a first-in-line channel, and a streaming channel asks for its
+  next line a cycle early while its tiles hold two credits (rows S1, S3 and S5). The north port's flags for the
+  channels and its pair write enables take the port's valid and last at their last gate (commit 64ddee1).
+- A token that is not first in line takes a channel only while the free channels, less the one it takes, number at
+  least the tiles that no first-in-line channel holds, so a first-in-line token never waits behind read-ahead tokens of
+  a stopped tile (row C7).
+- A tile's two-credit flag is held low in the cycle after its window request is loaded, so a window of 1 that comes
+  into force as a token starts no longer costs a word (row C6).
 
-With them the testbench meets every function target in the table, including full load with one-beat tokens. The north
-port's flags for the channels and its pair write enables were then rebuilt for timing at commit 64ddee1, so that the
-port's valid and last reach them at the last gate; Yosys proves the new north port equivalent to the old one
-(runs/cluster_port_paths.rst).
+The testbench meets every function target in the table on this RTL. The tile, run tile-19, gave SIGNOFF PASS on
+`signoff/buffet_tile.toml` with its figures recorded in `runs/signoff.csv` (runs/cluster_channel_limit.rst), with
+the same layout figures as tile-18 (runs/tile_rebuild.rst). The four-state simulation of the top's RTL passes. The
+tile keeps the die of the freeze, 48.33 x 94.5 um (4,567 um2, the locked goal), with a core of 46.17 x 92.34 um sized
+for the synthesized cell area of the freeze, 2,468.6 um2 at 57.9%.
 
-The tile on this RTL, run tile-18, gave SIGNOFF PASS on `signoff/buffet_tile.toml` with its figures recorded in
-`runs/signoff.csv` (runs/tile_rebuild.rst), and the scan flush of its final netlist passed. The four-state
-simulation of the top's RTL passes at this commit. Its tree stage spreads the delay chain at the clk pin, which tile-17 had
-packed into the top rows, where it missed the static drop limit by 0.002 points. The tile keeps the die of the freeze,
-48.33 x 94.5 um (4,567 um2, the locked goal), with a core of 46.17 x 92.34 um sized for the synthesized cell area of
-the freeze, 2,468.6 um2 at 57.9%.
+Run cluster-27 builds the top on this RTL with tile-19's views (runs/cluster_channel_limit.rst). It was placed at -0.013
+ns setup at SS, its tree stage ended at -0.028 ns setup at SS and -0.007 ns hold at FF, and its global route at -0.045
+ns setup at SS (TNS -3.676 ns) and +0.013 ns hold at FF in the stage's own print, with no overflow. The ten worst paths
+(-44.6 to -40.2 ps) run from a channel's `valid` or `first` flag through the read-ahead limit and the allocation into
+the token table's candidate registers or a channel's line registers. The global route stage moved 43 clock pins over 50
+ps onto eight copies of their drivers in one pass, and the slowest clock pin then stood at 48.0 ps at the worst corner,
+and at 44.0 ps at TT in a probe with the typical views, against sign-off's 60 ps on extracted wires. Its detailed route
+(14 threads) left 34,795, 13,259 and 11,317 markers after its first three iterations and was stopped after about 55
+minutes, so no routed database exists. The ECO, trim, final, views, the top's sign-off, power, static drop, scan flush
+and flat timing have not been run on this RTL.
 
-The last routed and signed-off top is run cluster-19 (die 434.59 x 177.12 um, 72 um port strip), which gave SIGNOFF
-PASS with 29 checks at commit cd3a113, on the RTL before the four changes and on tile views written without the tile's
-own derating. Its rows in the table describe that design, not this commit's. Flat timing across the two levels failed
-there (setup -0.036 ns at SS into the tiles' `root_enable_q`, hold -0.6 ps at FF), because those views were about 50
-ps more optimistic at `rst_n` than the flat netlist. The view stage now times each port's arcs on the level's derated
-netlist and parasitics (runs/boundary_views.rst), and `make flat-timing` holds the views to the flat netlist within 5
-ps. The flat timing miss stays in `signoff/pending` until a top built on these views has been timed flat.
-
-Run cluster-21 built the top on the RTL of commit 56597ec and tile-18's views (runs.csv, runs/cluster_rebuild.rst).
-The distributor and the north port have changed since, so that layout does not show this commit's top. Run cluster-22,
-on an intermediate read-ahead limit, was stopped during global route at -0.080 ns. Run cluster-23, on the RTL of commit
-4d6f43f, reached global route at -0.048 ns setup at SS, every miss on the north port's paths into the channels' flags,
-and its detailed route was stopped (runs/cluster_port_paths.rst). Run cluster-24 builds the top on this RTL: placed at
-+0.001 ns, its clock tree at -0.014 ns setup at SS (the north port's beat clock gate enable) and -0.006 ns hold at FF,
-and its global route at -0.048 ns setup at SS and +0.025 ns hold at FF in the stage's own print. That stage times the
-ports against a register 90 ps later at SS than the top's mean clock arrival, because the constraints chose it before
-the wires were estimated; on the same database with the constraints read again, setup stood at +0.2 ps at SS and hold
-at -5.3 ps at FF, on the north port's mask registers (runs/cluster_port_paths.rst). Its detailed route reached 10
-markers after 11 iterations (2 h 11 min at 14 threads) and was then killed for lack of memory while a probe ran beside
-it, so it saved no database. On the global route, with the typical views, channel 8's control clock gate and twelve
-north port line registers showed 66 to 102 ps of clock slew against sign-off's 60 ps. The ECO, trim, final, views, the
-top's sign-off, power, static drop, scan flush and flat timing have not been run on this RTL.
-
-Cluster-21 was routed in detail with no router marker, after 3 h 33 min at 14 threads. On its extracted wires setup
-missed by 0.063 ns at SS (crossbar paths into tile 0's data registers, and the token table's standing registers fed
-from tile 6's credit counter) and hold by 0.0066 ns at FF. The ECO stage's swaps and sizing brought setup to -0.029
-ns, with 31 standing registers short on paths whose cells were all SLVT; two buffers ahead of the token table's
-clock gate then brought it to +0.0067 ns, and 22 hold buffers brought hold at FF to +0.0062 ns, both before the
-ECO's detailed route and with its new wires not annotated. That route was stopped before it finished, so no ECO
-database exists.
+Cluster-19 (die 434.59 x 177.12 um, 72 um port strip) gave SIGNOFF PASS with 29 checks on tile views written without
+the tile's own derating, and its rows in the table describe that design, not this commit's. Flat timing across the
+two levels failed there (setup -0.036 ns at SS into the tiles' `root_enable_q`, hold -0.6 ps at FF), because those
+views were about 50 ps more optimistic at `rst_n` than the flat netlist. The view stage now times each port's arcs on
+the level's derated netlist and parasitics (runs/boundary_views.rst), and `make flat-timing` holds the views to the
+flat netlist within 5 ps. The flat timing miss stays in `signoff/pending` until a top built on these views has been
+timed flat.
 
 The top's flow is cluster-19's with these differences: the tree stage orders the scan chains by clock leaf
-(runs/hold_buffers.rst) and steps past a clock buffer without an output net; the global route stage times the tile
-trunk's wires to the tree stage's placement estimate (runs/cluster_port_paths.rst); the ECO stage keeps the route where
-threshold swaps alone meet setup and hold, and otherwise delays the clock gate of the registers that capture the worst
-setup miss, runs `repair_design` only where a limit is broken and routes every net again; and the final stage takes
-the trimmed top. The route repair stage that made cluster-19 from cluster-18 (`flow/cluster_reroute.tcl`,
-commit cd3a113) routes again only the net of cluster-18's one router marker, so it stays in the tree for that commit
-and is not part of the build.
-
-The tree and global route stages of the top choose the register to which the port delays refer before the wires are
-extracted; the ECO stage reads the constraints again on the extracted wires (runs/cluster_eco.rst).
+(runs/hold_buffers.rst) and steps past a clock buffer without an output net; the global route stage reads the
+constraints again once the wires are estimated, times the tile trunk's wires to the tree stage's placement estimate
+(runs/cluster_port_paths.rst) and gives clock pins over 50 ps of slew a copy of their driver beside them; the ECO
+stage keeps the route where threshold swaps alone meet setup and hold, and otherwise delays the clock gate of the
+registers that capture the worst setup miss, runs `repair_design` only where a limit is broken and routes every net
+again; and the final stage takes the trimmed top. The route repair stage that made cluster-19 from cluster-18
+(`flow/cluster_reroute.tcl`, commit cd3a113) routes again only the net of cluster-18's one router marker, so it stays
+in the tree for that commit and is not part of the build.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile-18 | 56597ec |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks, on the RTL before the four changes; not run on this RTL | cluster-19 | cd3a113 |
-| setup slack at SS, tile, routed | at least 0 | +0.027 ns | tile-18 | 56597ec |
-| hold slack at FF, tile, routed | at least 0 | +0.013 ns | tile-18 | 56597ec |
-| static drop per rail, tile, full load | 0.4% (tile share) | 0.253% | tile-18 | 56597ec |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile-19 | 20875c0 |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks, on the RTL before the six changes; not run on this RTL | cluster-19 | cd3a113 |
+| setup slack at SS, tile, routed | at least 0 | +0.027 ns | tile-19 | 20875c0 |
+| hold slack at FF, tile, routed | at least 0 | +0.013 ns | tile-19 | 20875c0 |
+| static drop per rail, tile, full load | 0.4% (tile share) | 0.253% | tile-19 | 20875c0 |
 | setup slack at SS, top | at least 0 at sign-off | +0.0095 ns | cluster-19 | cd3a113 |
 | hold slack at FF, top | at least 0 at sign-off | +0.0073 ns | cluster-19 | cd3a113 |
-| placed cells, eight tiles and the top | about 191,000 | tile 21,062 routed (signoff placed_cells), 889 of them hold buffers; top 49,167 instances routed (signoff placed_cells), 10,482 of them named as hold buffers, on the RTL before the four changes | tile-18, cluster-19 | 56597ec, cd3a113 |
+| placed cells, eight tiles and the top | about 191,000 | tile 21,062 routed (signoff placed_cells), 889 of them hold buffers; top 49,167 instances routed (signoff placed_cells), 10,482 of them named as hold buffers, on the RTL before the six changes | tile-19, cluster-19 | 20875c0, cd3a113 |
 | `ENTRIES` | 24 to 40 | 32 | runs/entries_sizing.rst | 64bca8f |
-| fill at the north port to readable | at most 8 cycles | 6 | bench, all runs | 64ddee1 |
-| read request to data | at most 4 cycles | 4 | bench, all runs | 64ddee1 |
-| beats accepted per cycle at full load | at least 0.99 | 0.9995, with 1 to 4 beats and masks drawn for each pair (0.9997 to 1.0000 with the other five loads) | bench, workload | 64ddee1 |
-| reads per cycle, slowest tile, full load | at least 1.98 | 2.0000 with each load | bench, workload | 64ddee1 |
-| lines and branches covered | 90% | top 99.6% and 99.8% (892 of 896 lines, 400 of 401 branches; the token table's kept candidate is never reached), tile 100% and 100% | coverage | 64ddee1 (top), 56597ec (tile) |
-| mutants caught, all and control | 85% and 70% | top 100% and 100% (30 of 30 and 20 of 20 caught, 2 and 3 others proved equivalent), tile 96.7% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only function` at the top and `--only lock,design,bench,coverage,mutants` at the tile | 64ddee1 (top), 56597ec (tile) |
-| tile utilization at RTL freeze | 58% | 57.9% synthesized at the freeze, 69.4% routed in tile-18 | tile-12, tile-18 | bfefbd1, 56597ec |
+| fill at the north port to readable | at most 8 cycles | 6, also beside one, two and four stopped tiles | bench, all runs | 20875c0 |
+| read request to data | at most 4 cycles | 4 | bench, all runs | 20875c0 |
+| beats accepted per cycle at full load | at least 0.99 | 0.9995, with 1 to 4 beats and masks drawn for each pair (0.9997 to 1.0000 with the other five loads) | bench, workload | 20875c0 |
+| reads per cycle, slowest tile, full load | at least 1.98 | 2.0000 with each load | bench, workload | 20875c0 |
+| lines and branches covered | 90% | top 100% and 100% (915 of 915 lines, 403 of 403 branches), tile 100% and 100% | coverage | 20875c0 |
+| mutants caught, all and control | 85% and 70% | top 100% and 100% (30 of 30 and 20 of 20 caught, 2 and 3 others proved equivalent), tile 96.7% and 100% (95% control by the top's testbench alone) | both testbenches, `signoff run --only lock,design,bench,coverage,mutants` at the top and `--only mutants` at the tile | 20875c0 (top), 359a694 (tile) |
+| tile utilization at RTL freeze | 58% | 57.9% synthesized at the freeze, 69.4% routed in tile-19 | tile-12, tile-19 | bfefbd1, 20875c0 |
 | SLVT share of cells | at most 32% | tile 3.6%, top 7.3%, block 4.3% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 99.4% (routed) | own check, design targets, tile-14 and cluster-19 | cd3a113 |
 | idle and two-tile power against full load | at most 15% and 45% | 11.5% and 39.0% (routed, SS) | own check, power, cluster-19 and tile-14 | cd3a113 |
@@ -125,25 +112,20 @@ Seeds 2 to 4 of the same run, outside the testbench's runs, gave 0.9987 beats pe
 (runs/distribution_rates.rst). With a length drawn for each token, the tiles do not fill one word per cycle; trial runs
 of that load gave 0.979 to 0.988 beats per cycle on the RTL of commit 56597ec and have not been run on this RTL.
 
-The mutants run of both levels passes its limits. The tile's sign-off also runs the tile's own testbench
-(`tb/buffet_tile_tb.sv`), which drives the tile's pins and offers words without `x_wake` to see the root gate close
-after three quiet cycles and stay open while a request is held (specification, section The tile). It catches
-`|slot_pending` stuck at 1 in the tile's `busy` term, which no run of the top's testbench sees, so at the tile the
-mutants reach 96.7% of all and 100% of control, against 96.7% and 95% by the top's testbench alone, which is what
-binds at a release. At the top the same mutant changes no output, because the distributor raises `x_wake` before
-every word, so no testbench of the top can catch it, and the mutants check proves it when the proof ends within its
-limit. The tile's one survivor sticks
-bit 2 of rd1's slot distance at 1 where the tail has wrapped below the pointer. That changes only a distance of
-exactly `ENTRIES`, which a held read never reaches, because a read stays in its check slot only while its entry is
-unfilled and leaves at a distance of 1. At commit 4d6f43f the `busy` mutant's proof at the top stopped at the check's
-20 s limit while the machine also ran the top's layout, so it counted as a survivor there; at commit 64ddee1 the top's
-draw had no survivor. The tile's figures are those of commit 56597ec and the top's those of commit 64ddee1. No run of
-the top's testbench keeps the token table's candidate while it is not allocated (`candidate_kept`, which needs an
-opening first-in-line token or no free channel in the cycle after the pick), so that branch is the top's one uncovered
-branch. The mutant that sticks `update_first_error` at 0 in `request_order` cannot change the ports at 32 entries
-(specification, section The tile). The testbench's case for it runs at 24 and 40 entries with `make entries-bench`, where every run passes at
-commit 814bbe5; that the mutant fails `tile_cases` at 24 entries was seen before the forwarding change and has
-not been run since (runs/entries_bench.rst).
+The mutants run of both levels passes its limits. At the top every drawn mutant is caught, 30 of 30 and 20 of 20;
+the one that sticks the read-ahead limit's last term at 0 (all eight tiles held, one channel free) is caught by the
+fourth stopped-tile case of `cluster_cases`. The tile's mutants run at commit 359a694 catches 29 of 30 of all and 20 of 20 of
+control, and 95% of control by the top's testbench alone, which is what binds at a release. The tile's own testbench
+(`tb/buffet_tile_tb.sv`) drives the tile's pins and offers words without `x_wake` to see the root gate close after
+three quiet cycles and stay open while a request is held (specification, section The tile), and so catches
+`|slot_pending` stuck at 1 in the tile's `busy` term, which changes no output of the top. The tile's one survivor
+sticks bit 2 of rd1's slot distance at 1 where the tail has wrapped below the pointer, which changes only a distance
+of exactly `ENTRIES`; a held read never reaches it, because a read stays in its check slot only while its entry is
+unfilled and leaves at a distance of 1. Tile-19's sign-off run, at commit 20875c0, also let
+`u_token.bucket_wait_q[17]` stuck at 0 survive (a third credit bucket waiting on two updates); `tile_cases` catches it
+since commit 359a694. The mutant that sticks `update_first_error` at 0 in
+`request_order` cannot change the ports at 32 entries (specification, section The tile). The testbench's case for it
+runs at 24 and 40 entries with `make entries-bench`, where every run passes at commit 20875c0 (runs/entries_bench.rst).
 
 ## Repository
 
